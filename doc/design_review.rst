@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
+A second review of the plan added five cases (R-12 to R-16).
+Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A copy reads a cell still waiting in another bank's write buffer: a 15-way multicast keeps bank 0 reading while a 2-cell unicast packet is handed over on its last cell's ``wr_done``, and the stale cell leaves with a matching CRC.
+     - high
+     - A packet is handed over only when every bank has retired all writes launched up to its last cell. The bank still flags a read of a buffered address (``rd_hazard``, counted).
+     - Run ``dr1_hazard``; BANK_HAZARDS checked zero in every run; the buffer Murphi model (finds the stale read with the rule switched off).
+   * - DR-2
+     - Packets with no valid destination, power-up copy lists and a destination that never returns credit leak the buffer until ingress stops.
+     - high
+     - Zero-copy packets are freed and counted; initialization writes every descriptor empty; per-destination enable bits, and copies to a disabled destination complete without issuing.
+     - Run ``dr2_leak`` (300 zero-copy packets, then normal traffic, FREE_BLOCKS back to 256; a starved destination disabled while the others continue).
+   * - DR-3
+     - After a core reset alone, credit counters are either short (cleared) or doubled (reloaded) against the fabric adapter, and cells in flight are lost.
+     - high
+     - Counters restart at 0 and every core register returns to reset; ``eg_active`` is high only from the end of initialization and the adapter returns credits only then; the adapter resets its receive side with ``rst_n``; STATUS.CORE_RESET tells software.
+     - Run ``core_reset`` (adapter model follows ``eg_active``, no destination over its limit, beat and credit in the first cycle after the reset ends).
+   * - DR-4
+     - An AXI-Lite access in flight across a reset hangs the bus, or returns the answer of an aborted access.
+     - medium
+     - One outstanding request as a toggle; readies low while outstanding; SLVERR when the core enters reset; the answer to an aborted request is dropped; a toggle from before the core's reset ended is ignored; readies gated by registered reset state.
+     - Runs ``core_reset`` and ``axi_reset``, each with an access in flight and an access in the first cycle after the reset ends.
+   * - DR-5
+     - At write-buffer depth 1 the write-credit loop is slower than the ingress rate when two writes to one bank fall two cycles apart at a packet boundary.
+     - medium
+     - The write stream visits the banks in strict rotation across packets; a bank's credits count its input register as well as its buffer.
+     - ``scripts/depth_sweep.sh``: the sustained workload at depths 1 and 3; run ``workload`` at depth 2.
+   * - DR-6
+     - A register write to the copy list in the issue-free cycle collides with an expansion lookup on the single port, giving a dropped write or a mixed descriptor.
+     - high
+     - Copy-list accesses go through the lookup arbiter and are placed in a cycle with no lookup, between two packets' expansions.
+     - Run ``table_writes`` (each packet goes to exactly the old or the new list).
+   * - DR-7
+     - 64-byte packets in groups of two saturate the link table's single port, and both rates fall to about 67%.
+     - medium
+     - The descriptor carries head and tail blocks, cell count and last-cell bytes; a link entry is written only when a packet continues into another block.
+     - Run ``cells64``.
+   * - DR-8
+     - The edit partition's SRAMs cannot fit one column of a 140 um outline, its contents exceed 53% of the planned area, and west pins sit behind the macro column.
+     - high
+     - Edit about 80 x 140 um with two SRAM columns facing a shared channel and all pins on the south edge; die re-derived at about 370 x 308 um.
+     - Floorplan check in CI (utilization, macros inside the outline, pin sides) and the edit partition's placement run.
+   * - DR-9
+     - With point feeds the top alone is expected near 2% static drop, leaving too little for the partitions under an even split.
+     - medium
+     - Top 2.5% and partitions 0.5% in the specification's limits; bumps modelled as pad-sized patches on the M9 straps.
+     - Sign-off ``ir`` at each level and the project's script that adds the top's and a partition's drop against 3%.
+   * - DR-10
+     - The specification's cell ceiling is twice the estimate, so the size check allows far more than planned.
+     - medium
+     - No change: the ceiling is a bound, not what the floorplan is sized from. Outlines come from the synthesized area at 53%, the size parameter is set to come nearest the estimates, and each level's count is reported against its estimate.
+     - The size check and the count table in the README.
+   * - DR-11
+     - A pipeline stage on one bank's request path makes two banks answer in one cycle, and the OR merge mixes them.
+     - medium
+     - Any spare stage goes before the fan-out, for all banks and the edit path alike.
+     - RTL assertions in ``seg_merge``: at most one ``rsp_valid`` per cycle and ``hdr_valid`` equal to their OR, active in every run.
+   * - R-12
+     - After an AXI reset alone, the request toggle returns to 0 while the core's copy stays 1 (after an odd number of accesses), so the core executes the old request again.
+     - high
+     - While the AXI domain is in reset the core's copy follows the toggle without acting; the request is copied into a core register when the core acts on it.
+     - Run ``axi_reset`` (odd number of completed accesses before the reset, configuration and counters unchanged).
+   * - R-13
+     - Strict rotation with bank ``(b + i) mod 4`` confines a packet to 64 blocks, so back-to-back 9,216-byte packets to groups of two run at 82%.
+     - high
+     - The descriptor carries a 2-bit start bank and cell ``i`` goes to bank ``(s + i) mod 4``; one free queue serves every bank.
+     - Runs ``workload`` and ``unicast_mix`` (long packets); to be extended with a back-to-back 9,216-byte rate check.
+   * - R-14
+     - A destination disabled after receiving part of a packet, then enabled again, receives the next packet with consecutive sequence numbers and no last flag in between, so two packets join undetected.
+     - medium
+     - A copy abandoned after at least one cell advances the destination's sequence number by one with no cell (skip request).
+     - Run ``dr2_leak`` (sequence gap after the abandoned copy).
+   * - R-15
+     - An asynchronously asserted core reset lowers ``axi_awready`` inside the setup window of an ``axi_clk`` edge, so the master and the engine disagree on whether an address was accepted.
+     - high
+     - Reset assertion is synchronized as well as release; readies are ANDs of registers and fall on a clock edge.
+     - Structure of ``seg_reset_sync`` and ``seg_reset_ctrl``; timing of the reset and ready paths in the ``func`` constraints; run ``core_reset``.
+   * - R-16
+     - A template or sequence-number access waits for a cycle with no issue, which never comes under a continuous copy backlog, and the AXI bus hangs.
+     - high
+     - The scheduler withholds an issue to place such an access within two cycles of the request.
+     - Run ``table_writes`` under a continuous backlog, and the scheduler's unit bench.
