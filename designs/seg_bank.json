@@ -57,7 +57,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/seg_bank.mk",
+    "config": "flow/seg_bank/config.mk",
     "sdc": [
       "constraints/seg_bank_func.sdc"
     ]

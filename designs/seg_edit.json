@@ -58,7 +58,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/seg_edit.mk",
+    "config": "flow/seg_edit/config.mk",
     "sdc": [
       "constraints/seg_edit_func.sdc"
     ]

@@ -64,7 +64,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/seg_top.mk",
+    "config": "flow/seg_top/config.mk",
     "sdc": [
       "constraints/seg_top_func.sdc"
     ]

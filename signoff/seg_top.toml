@@ -30,13 +30,13 @@ output_ns = [0.0, 0.37647]
 name = "seg_bank"
 lef = "build/seg_bank/seg_bank.lef"
 gds = "build/seg_bank/final.gds"
-lib = { slow = "build/seg_bank/seg_bank_slow.lib", typical = "build/seg_bank/seg_bank_typical.lib", fast = "build/seg_bank/seg_bank_fast.lib" }
+lib = { slow = "build/seg_bank/seg_bank_slow.lib", typical = "build/seg_bank/seg_bank_typ.lib", fast = "build/seg_bank/seg_bank_fast.lib" }
 
 [[macro]]
 name = "seg_edit"
 lef = "build/seg_edit/seg_edit.lef"
 gds = "build/seg_edit/final.gds"
-lib = { slow = "build/seg_edit/seg_edit_slow.lib", typical = "build/seg_edit/seg_edit_typical.lib", fast = "build/seg_edit/seg_edit_fast.lib" }
+lib = { slow = "build/seg_edit/seg_edit_slow.lib", typical = "build/seg_edit/seg_edit_typ.lib", fast = "build/seg_edit/seg_edit_fast.lib" }
 
 # Memories at this level and inside the partitions, with the project's own models
 [[macro]]
