@@ -1,0 +1,138 @@
+# Implementation flow through placement
+#
+# Targets, for LEVEL in seg_bank seg_edit seg_top:
+#   LEVEL-synth LEVEL-scan LEVEL-floorplan LEVEL-pdn LEVEL-global_place
+#   LEVEL-place LEVEL-abstract LEVEL-check LEVEL-image
+#   ci-bank   the bank through global placement, with its checks
+# Each stage is redone when the content of its inputs changes.
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_THREADS ?= 4
+RTL_DIR ?= rtl
+
+FLOW_LEVELS := seg_bank seg_edit seg_top
+FLOW_STAGES := synth scan floorplan pdn global_place place abstract
+
+seg_bank_MACROS := fakeram_256x128 fakeram_256x64
+seg_edit_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+seg_top_MACROS := fakeram7_256x32
+seg_top_PARTITIONS := seg_bank seg_edit
+seg_top_BLACKBOXES := seg_bank seg_edit
+
+# Kept out of synthesis: DFFHQx4 has no scan twin, RVT serves the clock gate only
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+flow_sdc = $(or $(wildcard constraints/$(1)_func.sdc),build/$(1)/fallback.sdc)
+flow_views = $(foreach p,$($(1)_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_slow.lib build/$(p)/$(p)_fast.lib build/$(p)/$(p)_typ.lib)
+
+# Replace a fingerprint only when the content of its inputs changed
+define flow_fingerprint
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $(@F) changed"; fi
+endef
+
+flow_stage_env = LEVEL=$(1) BUILD=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NUM_THREADS=$(NUM_THREADS) MACROS="$($(1)_MACROS)" PARTITIONS="$($(1)_PARTITIONS)" \
+  SDC=$(call flow_sdc,$(1))
+
+.PHONY: flow-force
+flow-force:
+
+define flow_level
+
+$(1)_RTL = $$(shell python3 flow/scripts/rtl_files.py $(RTL_DIR) $(1) $($(1)_BLACKBOXES))
+
+# Clock of the level until its constraints are committed
+build/$(1)/fallback.sdc:
+	@mkdir -p $$(@D)
+	@echo "create_clock -name clk -period 941.18 [get_ports clk]" > $$@
+	@echo "set_clock_uncertainty -setup 30 [all_clocks]" >> $$@
+	@$(if $(filter seg_top,$(1)),echo "create_clock -name axi_clk -period 1882.36 [get_ports axi_clk]" >> $$@,true)
+
+build/$(1)/synth.sum: flow-force $$(call flow_sdc,$(1))
+	$$(call flow_fingerprint,$$($(1)_RTL) flow/synth.mk flow/$(1)/config.mk flow/scripts/synth.tcl flow/scripts/rtl_files.py $$(call flow_sdc,$(1)),$(SYNTH_DONT_USE))
+
+build/$(1)/synth.v: build/$(1)/synth.sum
+	rm -rf build/$(1)/orfs
+	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) WORK_HOME=$$(abspath build/$(1)/orfs) \
+	  FLOW_SDC=$$(abspath $$(call flow_sdc,$(1))) RTL_DIR=$$(abspath $(RTL_DIR)) \
+	  NUM_CORES=$(NUM_THREADS) YOSYS_EXE=$$(shell command -v yosys) \
+	  OPENROAD_EXE=$$(shell command -v openroad) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  do-yosys-canonicalize do-yosys
+	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@.tmp
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+	mv $$@.tmp $$@
+	@grep -E "Number of cells|Chip area" build/$(1)/synth_stat.txt | tail -2
+
+build/$(1)/scan.sum: build/$(1)/synth.v flow-force
+	$$(call flow_fingerprint,build/$(1)/synth.v flow/scripts/scan.tcl flow/scripts/load.tcl $$(call flow_views,$(1)),)
+
+build/$(1)/scan.odb: build/$(1)/scan.sum
+	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/scan.log flow/scripts/scan.tcl
+
+build/$(1)/floorplan.sum: build/$(1)/scan.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/scan.odb flow/scripts/floorplan_$(1).tcl flow/scripts/floorplan.tcl flow/scripts/load.tcl,)
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
+	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/floorplan.log flow/scripts/floorplan_$(1).tcl
+
+build/$(1)/pdn.sum: build/$(1)/floorplan.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/floorplan.odb flow/scripts/pdn.tcl flow/scripts/load.tcl,)
+
+build/$(1)/pdn.odb: build/$(1)/pdn.sum
+	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/pdn.log flow/scripts/pdn.tcl
+
+build/$(1)/global_place.sum: build/$(1)/pdn.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/pdn.odb flow/scripts/global_place.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
+
+build/$(1)/global_place.odb: build/$(1)/global_place.sum
+	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/global_place.log flow/scripts/global_place.tcl
+
+build/$(1)/place.sum: build/$(1)/global_place.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/global_place.odb flow/scripts/place.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
+
+build/$(1)/place.odb: build/$(1)/place.sum
+	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/place.log flow/scripts/place.tcl
+
+build/$(1)/abstract.sum: build/$(1)/place.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/place.odb flow/scripts/abstract.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
+
+# Write each timing view in a session of its own, so no corner leaks into another
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typ.lib &: build/$(1)/abstract.sum
+	$$(call flow_stage_env,$(1)) VIEW=lef flow/scripts/run_stage.sh build/$(1)/abstract_lef.log flow/scripts/abstract.tcl
+	$$(call flow_stage_env,$(1)) VIEW=lib CORNER=SS flow/scripts/run_stage.sh build/$(1)/abstract_slow.log flow/scripts/abstract.tcl
+	$$(call flow_stage_env,$(1)) VIEW=lib CORNER=FF flow/scripts/run_stage.sh build/$(1)/abstract_fast.log flow/scripts/abstract.tcl
+	$$(call flow_stage_env,$(1)) VIEW=lib CORNER=TT flow/scripts/run_stage.sh build/$(1)/abstract_typ.log flow/scripts/abstract.tcl
+
+.PHONY: $(foreach s,$(FLOW_STAGES) check image,$(1)-$(s))
+$(1)-synth: build/$(1)/synth.v
+$(1)-scan: build/$(1)/scan.odb
+$(1)-floorplan: build/$(1)/floorplan.odb
+$(1)-pdn: build/$(1)/pdn.odb
+$(1)-global_place: build/$(1)/global_place.odb
+$(1)-place: build/$(1)/place.odb
+$(1)-abstract: build/$(1)/$(1).lef
+
+$(1)-check: build/$(1)/place.odb
+	$$(call flow_stage_env,$(1)) STAGE=place flow/scripts/run_stage.sh build/$(1)/check.log flow/scripts/check_floorplan.tcl
+
+$(1)-image: build/$(1)/place.odb
+	@mkdir -p runs
+	$$(call flow_stage_env,$(1)) xvfb-run -a flow/scripts/run_stage.sh build/$(1)/image.log flow/scripts/image.tcl
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# The top reads the placed partitions' views
+build/seg_top/scan.odb: $(call flow_views,seg_top)
+
+# CI: the bank through global placement with its committed constraints
+.PHONY: ci-bank
+ci-bank:
+	@test -f constraints/seg_bank_func.sdc || { echo "ci-bank: constraints/seg_bank_func.sdc is missing"; exit 1; }
+	$(MAKE) --no-print-directory -f flow/flow.mk build/seg_bank/global_place.odb
+	$(call flow_stage_env,seg_bank) STAGE=global_place flow/scripts/run_stage.sh build/seg_bank/ci_check.log flow/scripts/check_floorplan.tcl

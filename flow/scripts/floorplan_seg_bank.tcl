@@ -1,0 +1,83 @@
+# Bank partition floorplan
+
+source flow/scripts/load.tcl
+source flow/scripts/floorplan.tcl
+read_db $build/scan.odb
+
+# Lay out the SRAM row along the north edge
+# Payload SRAMs stand in mirrored pairs, MY then R0, so each pair's pins face one
+# shared channel. The cell-info SRAM, R0, faces a channel of its own beside them.
+set payload [find_by_master fakeram_256x128]
+set info [find_by_master fakeram_256x64]
+if { [llength $payload] != 4 || [llength $info] != 1 } {
+  error "floorplan: expected four 256x128 and one 256x64 SRAMs"
+}
+lassign [master_size [lindex $payload 0]] payload_width payload_height
+lassign [master_size $info] info_width info_height
+set pair_channel 12.0
+set back_gap 4.0
+set info_channel 8.1
+set row_width [expr { 4 * $payload_width + $info_width + 2 * $pair_channel \
+  + $back_gap + $info_channel }]
+
+# Size the core from the synthesized area at the target utilization
+lassign [design_area] cell_area macro_area
+set core_width [snap_up $row_width $site_width]
+set core_height [snap_up [expr { ($cell_area + $macro_area) / $target_utilization \
+  / $core_width }] $row_pair]
+set band_height [expr { $core_height - $payload_height }]
+if { $band_height < 20.0 } {
+  error "floorplan: logic band of $band_height um under the SRAM row is too low"
+}
+set die_width [expr { $core_width + 2 * $core_margin }]
+set die_height [expr { $core_height + 2 * $core_margin }]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+    [expr { $core_margin + $core_width }] [expr { $core_margin + $core_height }]]
+source $platform/openRoad/make_tracks.tcl
+
+# Place the SRAMs flush with the core's north edge
+set x $core_margin
+set top [expr { $core_margin + $core_height }]
+set macro_y [expr { $top - $payload_height }]
+foreach {left right} $payload {
+  place_fixed $left [snap $x $site_width] $macro_y MY
+  set x [expr { $x + $payload_width + $pair_channel }]
+  place_fixed $right [snap $x $site_width] $macro_y R0
+  set x [expr { $x + $payload_width + $back_gap }]
+}
+set x [expr { $x - $back_gap + $info_channel }]
+place_fixed $info [snap $x $site_width] [expr { $top - $info_height }] R0
+
+# Keep cells out of the SRAM pin channels, which have no rows, and leave their mouths to repair buffers
+set mouth 10.0
+set row_left [[[lindex $payload 0] getBBox] xMax]
+foreach inst [concat [lrange $payload 1 end] $info] {
+  set box [$inst getBBox]
+  set right [microns [$box xMin]]
+  set left [microns $row_left]
+  create_blockage -region [list $left [microns [$box yMin]] $right $top]
+  create_blockage -soft -region [list \
+    [expr { $left - $macro_halo }] [expr { $macro_y - $mouth }] \
+    [expr { $right + $macro_halo }] $macro_y]
+  set row_left [$box xMax]
+}
+
+# Place the write port west, the read port east, clock, reset and scan south
+set band_low $core_margin
+set band_high [expr { $macro_y - $macro_halo }]
+pin_group left $band_low $band_high {wr_*}
+pin_group right $band_low $band_high {rd_* rsp_*}
+set middle [expr { $die_width / 2.0 }]
+pin_group bottom [expr { $middle - 20.0 }] [expr { $middle + 20.0 }] \
+  {clk rst_n scan_en test_mode scan_in* scan_out*}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+
+# Insert taps, and cut rows inside the macro halos and the narrow channels
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+report_floorplan
+write_db $build/floorplan.odb

@@ -1,0 +1,24 @@
+# Global placement
+
+source flow/scripts/load.tcl
+source flow/scripts/floorplan.tcl
+read_db $build/pdn.odb
+source flow/scripts/timing.tcl
+set_flow_dont_use
+
+# Fail on a timing endpoint that no constraint reaches
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+if { [string trim $unconstrained] != "" } {
+  puts $unconstrained
+  error "global_place: unconstrained endpoints"
+}
+puts "global_place: every endpoint is constrained"
+
+# Buffer the ports, then spread the cells a little above the floorplan's utilization
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density [expr { $target_utilization + 0.12 }] \
+  -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_slack global_place
+
+write_db $build/global_place.odb

@@ -1,0 +1,62 @@
+# Repair and detailed placement
+
+source flow/scripts/load.tcl
+source flow/scripts/floorplan.tcl
+read_db $build/global_place.odb
+source flow/scripts/timing.tcl
+set_flow_dont_use
+estimate_parasitics -placement
+report_slack global_place
+
+# Fix slew, capacitance and fanout in LVT
+set_dont_use {*_ASAP7_75t_SL}
+repair_design -slew_margin 10 -cap_margin 10
+
+# Buffers for SRAM pins land in the row-free channels, up to 84 um from a row
+detailed_placement -max_displacement {500 400}
+estimate_parasitics -placement
+report_slack repair_design
+
+# Repair setup, now allowing SLVT where a path needs it
+unset_dont_use {*_ASAP7_75t_SL}
+set_flow_dont_use
+repair_timing -setup -repair_tns 100 -setup_margin 5 -max_utilization 70
+detailed_placement -max_displacement {500 400}
+optimize_mirroring
+estimate_parasitics -placement
+report_slack repair_timing
+
+# Check the legal placement and the supply of every cell
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Count cells, SLVT and utilization
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] == "CORE_WELLTAP" } {
+    continue
+  }
+  incr cells
+  if { [string match *_ASAP7_75t_SL [$master getName]] } {
+    incr slvt
+  }
+}
+lassign [design_area] cell_area macro_area
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr { [microns [$core dx]] * [microns [$core dy]] }]
+puts [format "place: %d cells, %d SLVT (%.1f%%), utilization %.1f%%" $cells $slvt \
+  [expr { 100.0 * $slvt / $cells }] [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]]
+
+# Report the worst paths
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build/place_paths.rpt
+report_checks -path_delay max -format end -group_path_count 40 > $build/place_ends.rpt
+puts "place: worst paths in $build/place_paths.rpt"
+
+write_db $build/place.odb
