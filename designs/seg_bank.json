@@ -27,6 +27,7 @@
       "rtl/seg_alloc.sv",
       "rtl/seg_sched.sv",
       "rtl/seg_merge.sv",
+      "rtl/seg_axi_engine.sv",
       "rtl/seg_regs.sv",
       "rtl/seg_edit.sv",
       "rtl/seg_top.sv",
@@ -46,7 +47,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=table_writes",
-      "+test=hot_bank"
+      "+test=hot_bank",
+      "+test=seq_bypass"
     ]
   },
   "spec": "doc/plan.rst",
