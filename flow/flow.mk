@@ -121,7 +121,8 @@ $(1)-check: build/$(1)/place.odb
 
 $(1)-image: build/$(1)/place.odb
 	@mkdir -p runs
-	$$(call flow_stage_env,$(1)) xvfb-run -a flow/scripts/run_stage.sh build/$(1)/image.log flow/scripts/image.tcl
+	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/image.log flow/scripts/image.tcl
+	klayout -zz -r flow/scripts/image.py -rd boxes=build/$(1)/place_boxes.txt -rd png=runs/$(1)_place.png
 
 endef
 

@@ -99,6 +99,13 @@ proc pin_group { edge from to patterns } {
     [llength $names] $edge $from $to $patterns]
 }
 
+# Connect the supply pins of every cell, new ones too
+proc connect_supplies { } {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
 # Write the stage's report of sizes
 proc report_floorplan { } {
   set block [ord::get_db_block]

@@ -18,6 +18,7 @@ puts "global_place: every endpoint is constrained"
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density [expr { $target_utilization + 0.12 }] \
   -pad_left 1 -pad_right 1
+connect_supplies
 estimate_parasitics -placement
 report_slack global_place
 

@@ -1,12 +1,10 @@
 # Power grid
 
 source flow/scripts/load.tcl
+source flow/scripts/floorplan.tcl
 read_db $build/floorplan.odb
 
-# Connect every supply pin
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set srams {}

@@ -27,6 +27,7 @@ estimate_parasitics -placement
 report_slack repair_timing
 
 # Check the legal placement and the supply of every cell
+connect_supplies
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -1,6 +1,7 @@
 # Timing set-up of the placed stages
 
 source $platform/setRC.tcl
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 read_sdc $::env(SDC)
 
 # Apply the sign-off derates whatever the constraints say

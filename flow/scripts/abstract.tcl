@@ -1,0 +1,38 @@
+# Partition views from the placed database
+
+source flow/scripts/load.tcl
+read_db $build/place.odb
+
+if { $::env(VIEW) == "lef" } {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  puts "abstract: wrote $build/$level.lef"
+  exit
+}
+
+# Read the constraints without a driving cell on the clock ports
+# write_timing_model counts the clock driver into every arc, which would make
+# the top read the partition's hold 25 ps better than flat timing.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } {
+  set ports [lindex $args end]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set data_ports {}
+  foreach port $ports {
+    if { [get_full_name $port] ni $clock_ports } {
+      lappend data_ports $port
+    }
+  }
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
+}
+source $platform/setRC.tcl
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+set view [dict get {SS slow FF fast TT typ} $corner]
+write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
+puts "abstract: wrote $build/${level}_$view.lib"
