@@ -2,22 +2,25 @@
   "top": "seg_top",
   "files": [
     "rtl/seg_pkg.sv",
-    "rtl/seg_sram_256x128.sv",
-    "rtl/seg_sram_256x64.sv",
-    "rtl/seg_sram_256x32.sv",
-    "rtl/seg_rf_128x64.sv",
-    "rtl/seg_reset_sync.sv",
-    "rtl/seg_clock_gate.sv",
-    "rtl/seg_reset_ctrl.sv",
-    "rtl/seg_ingress.sv",
-    "rtl/seg_segmenter.sv",
     "rtl/seg_alloc.sv",
-    "rtl/seg_sched.sv",
-    "rtl/seg_merge.sv",
     "rtl/seg_axi_engine.sv",
-    "rtl/seg_regs.sv",
     "rtl/seg_bank.sv",
+    "rtl/seg_clock_gate.sv",
     "rtl/seg_edit.sv",
+    "rtl/seg_ingress.sv",
+    "rtl/seg_merge.sv",
+    "rtl/seg_regs.sv",
+    "rtl/seg_reset_ctrl.sv",
+    "rtl/seg_reset_sync.sv",
+    "rtl/seg_rf_128x64.sv",
+    "rtl/seg_sched.sv",
+    "rtl/seg_sched_context.sv",
+    "rtl/seg_sched_credit.sv",
+    "rtl/seg_sched_expand.sv",
+    "rtl/seg_segmenter.sv",
+    "rtl/seg_sram_256x128.sv",
+    "rtl/seg_sram_256x32.sv",
+    "rtl/seg_sram_256x64.sv",
     "rtl/seg_top.sv",
     "rtl/macros/fakeram_256x128.sv",
     "rtl/macros/fakeram_256x64.sv",
