@@ -1,0 +1,77 @@
+// Destination credit counters
+
+module seg_sched_credit
+  import seg_pkg::DESTINATIONS;
+  import seg_pkg::CREDIT_WIDTH;
+(
+  input  logic clk,
+  input  logic rst,
+
+  input  logic cr_valid,
+  input  logic [7:0] cr_dest,
+  input  logic [CREDIT_WIDTH-1:0] credit_limit,
+
+  input  logic issue_valid,
+  input  logic [7:0] issue_dest,
+  input  logic issue_to_return,
+
+  output logic [7:0] return_dest,
+  output logic return_accept,
+
+  input  logic [7:0] read_dest,
+  output logic [CREDIT_WIDTH-1:0] read_count,
+
+  output logic credit_overflow
+);
+
+  logic [CREDIT_WIDTH-1:0] credit [DESTINATIONS];
+  logic return_valid;
+
+  // Register the return once more before the counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= 1'b0;
+      return_dest <= 8'd0;
+    end
+    else begin
+      return_valid <= cr_valid;
+      return_dest <= cr_dest;
+    end
+  end
+
+  // Accept a return unless it leaves the counter above the limit
+  logic [CREDIT_WIDTH-1:0] return_count;
+
+  assign return_count = credit[return_dest];
+  assign return_accept = return_valid && (issue_to_return ? return_count <= credit_limit : return_count < credit_limit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_overflow <= 1'b0;
+    end
+    else begin
+      credit_overflow <= return_valid && !return_accept;
+    end
+  end
+
+  // Apply returns and issues; both in one cycle leave the counter unchanged
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (rst) begin
+        credit[d] <= '0;
+      end
+      else begin
+        if (return_accept && return_dest == 8'(d) && !(issue_valid && issue_dest == 8'(d))) begin
+          credit[d] <= credit[d] + 1'b1;
+        end
+        else if (issue_valid && issue_dest == 8'(d) && !(return_accept && return_dest == 8'(d))) begin
+          credit[d] <= credit[d] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // Read a counter for a new copy
+  assign read_count = credit[read_dest];
+
+endmodule
