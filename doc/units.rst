@@ -223,3 +223,31 @@ Registers (``seg_regs``)
 ------------------------
 
 The AXI4-Lite engine in the axi_clk domain, and the register file and counters in the clk domain (interface document).
+The engine is ``seg_axi_engine``, instantiated inside ``seg_regs``.
+
+================================================  ===  ==========================================================
+Port                                              Dir  Meaning
+================================================  ===  ==========================================================
+clk, axi_clk                                      in   clocks
+core_rst, axi_rst, core_active                    in   from ``seg_reset_ctrl``
+axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*          --   the AXI4-Lite port (interface document); ``axi_awaddr`` and ``axi_araddr`` are 16 bits
+rx_packet, rx_drop, runt_beat, zero_copy,         in   event pulses, one count each, registered here before the counters
+disabled_copy, tx_cell, crc_error,
+credit_overflow, bank_hazard, cell_mismatch,
+list_error
+free_blocks[8:0]                                  in   from ``seg_alloc``, registered here for STATUS
+tbl_valid, tbl_write, tbl_table[1:0],             out  pending table access, held until ``tbl_taken``
+tbl_index[7:0], tbl_wdata[127:0]
+tbl_taken                                         in   the access was placed on ``cfg_*``; ``tbl_valid`` falls on the next edge
+cfg_rsp_valid, cfg_rdata[127:0]                   in   answer of the edit; a read loads TBL_DATA0 to 3, and TABLE_BUSY clears
+ingress_enable                                    out  CONTROL.INGRESS_ENABLE
+credit_limit[5:0]                                 out  CREDIT_LIMIT
+dest_enable[255:0]                                out  DEST_ENABLE0 to 7, destination ``d`` in bit ``d``
+en_wr_valid, en_wr_word[2:0], en_wr_data[31:0]    out  one cycle, in the first cycle that ``dest_enable`` shows the written word
+================================================  ===  ==========================================================
+
+``axi_awready`` and ``axi_wready`` rise together for one axi_clk cycle once both ``axi_awvalid`` and ``axi_wvalid`` are high, and ``axi_arready`` for one cycle once ``axi_arvalid`` is high and no write is offered.
+Each is the AND of its own register, ``core_active`` and ``~axi_rst``.
+An access is answered two axi_clk cycles after its acceptance.
+The core acts on a request on the first clk edge after the toggle changes, and only while ``req_pending`` is high and neither ``core_rst`` nor ``axi_rst`` is high, then answers on the next clk edge.
+STATUS.CORE_RESET is set while ``core_rst`` is high or ``core_active`` is low, so it also reads 1 after both domains were reset together.
