@@ -1,0 +1,33 @@
+# Hypostyle-SEG build
+
+SHELL := /bin/bash
+LEVELS := seg_bank seg_edit seg_top
+NUM_THREADS ?= 4
+export NUM_THREADS
+
+.PHONY: all ci model units bench depth-sweep lock-check early signoff clean
+
+all: ci
+
+# Protocol models, outside CI
+model:
+	bash model/run_buffer.sh
+	bash model/run_sequence.sh
+
+# Unit benches of the RTL writers
+units:
+	for script in tests/unit/run_*.sh; do bash $$script || exit 1; done
+
+# Top-level testbench, every run
+bench:
+	bash tb/run_bench.sh
+
+# Sustained workload at write-buffer depths 1 and 3
+depth-sweep:
+	bash scripts/depth_sweep.sh
+
+# Everything CI runs
+ci:
+	bash scripts/ci.sh
+
+-include flow/flow.mk
