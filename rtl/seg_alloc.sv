@@ -309,15 +309,15 @@ module seg_alloc
   end
 
   free_not_free: assert property (@(posedge clk) disable iff (rst)
-    free_valid |-> !free_map[free_block] && !free_queued);
+    !free_valid || (!free_map[free_block] && !free_queued));
 
   take_is_free: assert property (@(posedge clk) disable iff (rst)
-    blk_take |-> blk_valid && !free_map[blk_id]);
+    !blk_take || (blk_valid && !free_map[blk_id]));
 
   pick_is_free: assert property (@(posedge clk) disable iff (rst)
-    pick_valid |-> free_map[pick_block]);
+    !pick_valid || free_map[pick_block]);
 
   single_free: assert property (@(posedge clk) disable iff (rst)
-    $onehot0({fr_take, data_walk_read, walk_final}));
+    !(fr_take && data_walk_read) && !(fr_take && walk_final) && !(data_walk_read && walk_final));
 
 endmodule
