@@ -47,51 +47,40 @@ module seg_ingress
     port_beat <= {in_tag, in_empty, in_eop, in_sop, in_data};
   end
 
-  // Skid buffer
+  // Skid buffer. Every port beat is written at the write pointer, so the data registers never wait for the
+  // assembly decision, and a beat that the assembly takes straight from the port register is not counted.
   logic [1:0] skid_count;
   logic [1:0] skid_count_next;
-  logic [BEAT_BITS-1:0] skid_entry0;
-  logic [BEAT_BITS-1:0] skid_entry1;
+  logic [BEAT_BITS-1:0] skid_entry [2];
+  logic skid_write_pointer;
+  logic skid_read_pointer;
+  logic skid_store;
+  logic skid_pop;
   logic head_valid;
   logic [BEAT_BITS-1:0] head_beat;
   logic drain;
 
   assign head_valid = port_valid | (skid_count != 2'd0);
-  assign head_beat = (skid_count == 2'd0) ? port_beat : skid_entry0;
-
-  always_comb begin
-    skid_count_next = skid_count;
-    if (skid_count == 2'd0) begin
-      if (port_valid && !drain) begin
-        skid_count_next = 2'd1;
-      end
-    end else if (drain) begin
-      skid_count_next = skid_count - 2'd1 + {1'b0, port_valid};
-    end else begin
-      skid_count_next = skid_count + {1'b0, port_valid};
-    end
-  end
+  assign head_beat = (skid_count == 2'd0) ? port_beat : skid_entry[skid_read_pointer];
+  assign skid_store = port_valid & ~((skid_count == 2'd0) & drain);
+  assign skid_pop = drain & (skid_count != 2'd0);
+  assign skid_count_next = skid_count + {1'b0, skid_store} - {1'b0, skid_pop};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_count <= 2'd0;
+      skid_write_pointer <= 1'b0;
+      skid_read_pointer <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
+      skid_write_pointer <= skid_write_pointer ^ skid_store;
+      skid_read_pointer <= skid_read_pointer ^ skid_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_count == 2'd0) begin
-      skid_entry0 <= port_beat;
-    end else if (skid_count == 2'd1) begin
-      if (drain) begin
-        skid_entry0 <= port_beat;
-      end else begin
-        skid_entry1 <= port_beat;
-      end
-    end else if (drain) begin
-      skid_entry0 <= skid_entry1;
-      skid_entry1 <= port_beat;
+    if (port_valid) begin
+      skid_entry[skid_write_pointer] <= port_beat;
     end
   end
 
@@ -178,8 +167,9 @@ module seg_ingress
     end
   end
 
+  // Capture every head beat while no half is held
   always_ff @(posedge clk) begin
-    if (step && beat_to_half) begin
+    if (!half_valid) begin
       half_data <= beat_data;
     end
   end
@@ -212,8 +202,9 @@ module seg_ingress
     end
   end
 
+  // Load the cell data whenever the register is free, since cell_valid qualifies it
   always_ff @(posedge clk) begin
-    if (step && beat_completes) begin
+    if (output_free) begin
       cell_tag <= beat_sop ? beat_tag : packet_tag;
       if (half_valid) begin
         cell_data <= {beat_masked, half_data};
@@ -233,6 +224,6 @@ module seg_ingress
   end
 
   // Check the skid buffer never overflows
-  assert property (@(posedge clk) disable iff (rst) (skid_count == 2'd2) |-> !port_valid);
+  assert property (@(posedge clk) disable iff (rst) !(skid_count == 2'd2 && port_valid));
 
 endmodule

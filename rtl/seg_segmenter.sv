@@ -50,30 +50,19 @@ module seg_segmenter
   localparam int HANDOVER_DEPTH = 4;
   localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
 
-  // Build the linear map of the cell CRC, one mask of data bits per CRC bit
-  function automatic logic [31:0][511:0] crc_matrix();
-    logic [31:0][511:0] matrix;
-    logic [511:0] feedback;
-    for (int k = 0; k < 32; k++) begin
-      matrix[k] = '0;
+  // Mask of the data bits that feed CRC bit j. Bit i enters 511 - i steps before the end, so its column is
+  // the polynomial advanced that many steps with zero data.
+  function automatic logic [511:0] crc_mask(input logic [4:0] j);
+    logic [511:0] mask;
+    logic [31:0] column;
+    column = CRC_POLY;
+    for (int i = 511; i >= 0; i--) begin
+      mask[i] = column[j];
+      column = column[0] ? ((column >> 1) ^ CRC_POLY) : (column >> 1);
     end
-    for (int i = 0; i < 512; i++) begin
-      feedback = matrix[0];
-      feedback[i] = ~feedback[i];
-      for (int k = 0; k < 31; k++) begin
-        matrix[k] = matrix[k+1];
-      end
-      matrix[31] = '0;
-      for (int k = 0; k < 32; k++) begin
-        if (CRC_POLY[k]) begin
-          matrix[k] = matrix[k] ^ feedback;
-        end
-      end
-    end
-    return matrix;
+    return mask;
   endfunction
 
-  localparam logic [31:0][511:0] CRC_MATRIX = crc_matrix();
   localparam logic [31:0] CRC_ZERO = crc32_cell(512'd0);
 
   // Input stage with the partial CRCs of both halves
@@ -90,18 +79,32 @@ module seg_segmenter
   logic [31:0] c1_crc_low;
   logic [31:0] c1_crc_high;
 
-  assign cell_ready = ~c1_valid | c1_advance;
+  logic [31:0] crc_low;
+  logic [31:0] crc_high;
+
+  // Take a cell only into an empty stage, so that the wide stage registers never wait for the launch decision.
+  // One cell every two cycles is the full ingress rate.
+  assign cell_ready = ~c1_valid;
+
+  // Compute the partial CRCs of both halves
+  for (genvar j = 0; j < 32; j++) begin : g_crc
+    localparam logic [511:0] MASK = crc_mask(5'(j));
+    assign crc_low[j] = ^(cell_data[255:0] & MASK[255:0]);
+    assign crc_high[j] = ^(cell_data[511:256] & MASK[511:256]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c1_valid <= 1'b0;
     end else if (cell_ready) begin
       c1_valid <= cell_valid;
+    end else if (c1_advance) begin
+      c1_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cell_ready && cell_valid) begin
+    if (cell_ready) begin
       c1_abort <= cell_abort;
       c1_first <= cell_first;
       c1_last <= cell_last;
@@ -110,10 +113,8 @@ module seg_segmenter
       c1_multicast <= cell_tag[31];
       c1_dest <= cell_tag[7:0];
       c1_data <= cell_data;
-      for (int j = 0; j < 32; j++) begin
-        c1_crc_low[j] <= ^(cell_data[255:0] & CRC_MATRIX[j][255:0]);
-        c1_crc_high[j] <= ^(cell_data[511:256] & CRC_MATRIX[j][511:256]);
-      end
+      c1_crc_low <= crc_low;
+      c1_crc_high <= crc_high;
     end
   end
 
@@ -154,7 +155,7 @@ module seg_segmenter
   logic credit_ok;
   logic queue_space;
   logic launch;
-  logic [HANDOVER_DEPTH:0] queue_valid;
+  logic [HANDOVER_DEPTH-1:0] queue_valid;
 
   assign at_limit = (cell_count == 8'(MAX_CELLS));
   assign write_new = ~c1_abort & c1_first & ~c1_reserved;
@@ -229,18 +230,15 @@ module seg_segmenter
     end
   end
 
+  // Load the bus fields in every cycle, since wr_valid and lw_valid qualify them
   always_ff @(posedge clk) begin
-    if (launch) begin
-      wr_addr <= need_block ? blk_id : tail_block;
-      wr_data <= c1_data;
-      wr_crc <= c1_crc_low ^ c1_crc_high ^ CRC_ZERO;
-      wr_bytes <= c1_bytes;
-      wr_last <= c1_last;
-    end
-    if (blk_take) begin
-      lw_block <= tail_block;
-      lw_next <= blk_id;
-    end
+    wr_addr <= need_block ? blk_id : tail_block;
+    wr_data <= c1_data;
+    wr_crc <= c1_crc_low ^ c1_crc_high ^ CRC_ZERO;
+    wr_bytes <= c1_bytes;
+    wr_last <= c1_last;
+    lw_block <= tail_block;
+    lw_next <= blk_id;
   end
 
   // Take a credit at launch and return it on wr_done
@@ -277,18 +275,20 @@ module seg_segmenter
     logic drop;
   } descriptor_t;
 
-  descriptor_t queue_entry [HANDOVER_DEPTH+1];
-  logic [3:0][COUNT_WIDTH-1:0] queue_pending [HANDOVER_DEPTH+1];
-  descriptor_t queue_entry_next [HANDOVER_DEPTH];
-  logic [3:0][COUNT_WIDTH-1:0] queue_pending_next [HANDOVER_DEPTH];
+  localparam int DESCRIPTOR_BITS = $bits(descriptor_t);
+
+  logic [DESCRIPTOR_BITS-1:0] queue_entry [HANDOVER_DEPTH];
+  logic [4*COUNT_WIDTH-1:0] queue_pending [HANDOVER_DEPTH];
+  logic [DESCRIPTOR_BITS-1:0] queue_entry_up [HANDOVER_DEPTH];
+  logic [4*COUNT_WIDTH-1:0] queue_pending_up [HANDOVER_DEPTH];
+  logic [DESCRIPTOR_BITS-1:0] queue_entry_next [HANDOVER_DEPTH];
+  logic [4*COUNT_WIDTH-1:0] queue_pending_next [HANDOVER_DEPTH];
   logic [HANDOVER_DEPTH-1:0] queue_valid_next;
   descriptor_t new_entry;
+  descriptor_t head_entry;
   logic pop;
   logic [HANDOVER_DEPTH-1:0] queue_before;
 
-  assign queue_entry[HANDOVER_DEPTH] = '0;
-  assign queue_pending[HANDOVER_DEPTH] = '0;
-  assign queue_valid[HANDOVER_DEPTH] = 1'b0;
 
   // Describe the packet that ends at this cell
   always_comb begin
@@ -306,13 +306,22 @@ module seg_segmenter
   assign pop = pd_valid & pd_ready;
 
   always_comb begin
+    for (int k = 0; k < HANDOVER_DEPTH - 1; k++) begin
+      queue_entry_up[k] = queue_entry[k+1];
+      queue_pending_up[k] = queue_pending[k+1];
+    end
+    queue_entry_up[HANDOVER_DEPTH-1] = '0;
+    queue_pending_up[HANDOVER_DEPTH-1] = '0;
+  end
+
+  always_comb begin
+    queue_valid_next = pop ? {1'b0, queue_valid[HANDOVER_DEPTH-1:1]} : queue_valid;
     for (int k = 0; k < HANDOVER_DEPTH; k++) begin
-      queue_entry_next[k] = pop ? queue_entry[k+1] : queue_entry[k];
-      queue_pending_next[k] = pop ? queue_pending[k+1] : queue_pending[k];
-      queue_valid_next[k] = pop ? queue_valid[k+1] : queue_valid[k];
+      queue_entry_next[k] = pop ? queue_entry_up[k] : queue_entry[k];
+      queue_pending_next[k] = pop ? queue_pending_up[k] : queue_pending[k];
       for (int b = 0; b < 4; b++) begin
-        if (done_q[b] && queue_pending_next[k][b] != '0) begin
-          queue_pending_next[k][b] = queue_pending_next[k][b] - COUNT_WIDTH'(1);
+        if (done_q[b] && queue_pending_next[k][b*COUNT_WIDTH +: COUNT_WIDTH] != '0) begin
+          queue_pending_next[k][b*COUNT_WIDTH +: COUNT_WIDTH] = queue_pending_next[k][b*COUNT_WIDTH +: COUNT_WIDTH] - COUNT_WIDTH'(1);
         end
       end
     end
@@ -330,9 +339,9 @@ module seg_segmenter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_valid[HANDOVER_DEPTH-1:0] <= '0;
+      queue_valid <= '0;
     end else begin
-      queue_valid[HANDOVER_DEPTH-1:0] <= queue_valid_next;
+      queue_valid <= queue_valid_next;
     end
   end
 
@@ -344,15 +353,16 @@ module seg_segmenter
   end
 
   // Offer the head once every bank has retired its writes
+  assign head_entry = queue_entry[0];
   assign pd_valid = queue_valid[0] & (queue_pending[0] == '0);
-  assign pd_head = queue_entry[0].head;
-  assign pd_tail = queue_entry[0].tail;
-  assign pd_start_bank = queue_entry[0].start_bank;
-  assign pd_cells = queue_entry[0].cells;
-  assign pd_last_bytes = queue_entry[0].last_bytes;
-  assign pd_multicast = queue_entry[0].multicast;
-  assign pd_dest = queue_entry[0].dest;
-  assign pd_drop = queue_entry[0].drop;
+  assign pd_head = head_entry.head;
+  assign pd_tail = head_entry.tail;
+  assign pd_start_bank = head_entry.start_bank;
+  assign pd_cells = head_entry.cells;
+  assign pd_last_bytes = head_entry.last_bytes;
+  assign pd_multicast = head_entry.multicast;
+  assign pd_dest = head_entry.dest;
+  assign pd_drop = head_entry.drop;
 
   // Count packets and drops
   always_ff @(posedge clk) begin
@@ -360,13 +370,13 @@ module seg_segmenter
       rx_packet <= 1'b0;
       rx_drop <= 1'b0;
     end else begin
-      rx_packet <= pop & ~pd_drop;
+      rx_packet <= c1_advance & push & ~push_drop;
       rx_drop <= c1_advance & ((c1_first & ~c1_abort & c1_reserved) | overflow | (c1_abort & ~packet_discard));
     end
   end
 
   // Check the credit counters and the ingress framing
-  assert property (@(posedge clk) disable iff (rst) launch |-> in_use[next_bank] < COUNT_WIDTH'(BANK_WRITE_CREDITS));
-  assert property (@(posedge clk) disable iff (rst) c1_valid & c1_first |-> ~packet_active & ~packet_discard);
+  assert property (@(posedge clk) disable iff (rst) !launch || (in_use[next_bank] != COUNT_WIDTH'(BANK_WRITE_CREDITS)));
+  assert property (@(posedge clk) disable iff (rst) !(c1_valid && c1_first) || !(packet_active || packet_discard));
 
 endmodule

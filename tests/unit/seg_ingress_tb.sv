@@ -111,10 +111,18 @@ module seg_ingress_tb;
 
   // Monitor both ports at mid-cycle
   int cell_ready_pct = 100;
+  logic half_rate_sink = 1'b0;
+  logic sink_busy = 1'b0;
 
+  // Either a random sink, or one that takes a cell and then rests a cycle like the segmenter
   always @(posedge clk) begin
+    sink_busy = cell_valid & cell_ready;
     #1;
-    cell_ready = ($urandom_range(99) < cell_ready_pct);
+    if (half_rate_sink) begin
+      cell_ready = ~sink_busy;
+    end else begin
+      cell_ready = ($urandom_range(99) < cell_ready_pct);
+    end
   end
 
   always @(negedge clk) begin
@@ -278,6 +286,19 @@ module seg_ingress_tb;
     $display("  full rate: %0d beats in %0d cycles", accepted_beats - start_beats, cycle - start_cycle);
     if (100 * (accepted_beats - start_beats) < 99 * (cycle - start_cycle)) begin
       fail("ingress below 99% of one beat per cycle");
+    end
+    settle();
+
+    // Phase 6: full rate into a sink that takes one cell every two cycles
+    half_rate_sink = 1'b1;
+    start_cycle = cycle;
+    start_beats = accepted_beats;
+    for (int n = 0; n < 40; n++) begin
+      packet(64 * $urandom_range(12, 1), 1'b0);
+    end
+    $display("  full rate, half-rate sink: %0d beats in %0d cycles", accepted_beats - start_beats, cycle - start_cycle);
+    if (100 * (accepted_beats - start_beats) < 99 * (cycle - start_cycle)) begin
+      fail("ingress below 99% of one beat per cycle into a half-rate sink");
     end
     settle();
 

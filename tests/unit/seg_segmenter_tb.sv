@@ -536,7 +536,7 @@ module seg_segmenter_tb;
       send_packet(40, 0);
     end
     $display("  long packets: %0d cells in %0d cycles", accepted_cells - start_cells, cycle - start_cycle);
-    if (2 * (accepted_cells - start_cells) < (cycle - start_cycle)) begin
+    if (2 * (accepted_cells - start_cells) + 4 < (cycle - start_cycle)) begin
       fail("long packets below one cell every two cycles");
     end
     drain(2000);
