@@ -583,11 +583,16 @@ module seg_regs_tb;
     // A write and a read offered together: the write goes first
     $display("seg_regs_tb: write and read offered together");
     begin
-      bit write_done = 0;
-      bit read_done = 0;
-      bit read_accepted = 0;
-      bit write_accepted = 0;
-      int steps = 0;
+      bit write_done;
+      bit read_done;
+      bit read_accepted;
+      bit write_accepted;
+      int steps;
+      write_done = 0;
+      read_done = 0;
+      read_accepted = 0;
+      write_accepted = 0;
+      steps = 0;
       axi_awvalid = 1'b1;
       axi_awaddr = 16'h000C;
       axi_wvalid = 1'b1;
