@@ -57,9 +57,16 @@ module seg_axi_engine (
   logic rsp_seen;
 
   // Gate the readies with the registered reset state of both domains
+  logic core_active_axi;
   logic enable;
 
-  assign enable = !axi_rst && core_active;
+  // Sample core_active on axi_clk, so that a core reset that starts in the middle of an
+  // axi_clk cycle moves the readies only at the next axi_clk edge, with a full cycle to the pins
+  always_ff @(posedge axi_clk) begin
+    core_active_axi <= core_active;
+  end
+
+  assign enable = !axi_rst && core_active_axi;
   assign axi_awready = write_ready && enable;
   assign axi_wready = write_ready && enable;
   assign axi_arready = read_ready && enable;
