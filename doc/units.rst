@@ -13,35 +13,69 @@ Copy pipeline
 A copy issue is the output of the issue register in ``seg_sched`` (cycle I0).
 The bank and edit paths have the same depth, so the payload and its header reach the egress register row together.
 
-========  =====================================  =======================================
-Cycle     Bank path                              Edit path
-========  =====================================  =======================================
-I0        ``rd_valid``, ``rd_addr`` at the pins  ``hq_*`` at the pins
-I1        bank input register                    edit input register
-I2        SRAM read (data valid after 218 ps)    template and sequence-number reads
-I3        read data register                     read data register, sequence bypass
-I4        CRC-32 check register                  new sequence number, RF write
-I5        ``rsp_*`` output register              ``hdr_*`` output register
-I6        ``eg_*`` egress register in seg_merge  egress register
-========  =====================================  =======================================
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Bank path
+     - Edit path
+   * - ``I0``
+     - ``rd_valid``, ``rd_addr`` at the pins
+     - ``hq_*`` at the pins
+   * - ``I1``
+     - bank input register
+     - edit input register
+   * - ``I2``
+     - SRAM read (data valid after 218 ps)
+     - template and sequence-number reads
+   * - ``I3``
+     - read data register
+     - read data register, sequence bypass
+   * - ``I4``
+     - CRC-32 check register
+     - new sequence number, RF write
+   * - ``I5``
+     - ``rsp_*`` output register
+     - ``hdr_*`` output register
+   * - ``I6``
+     - ``eg_*`` egress register in seg_merge
+     - egress register
 
 So ``rsp_valid`` is high exactly five cycles after ``rd_valid``, ``hdr_valid`` exactly five cycles after ``hq_valid`` with ``hq_skip`` low, and ``eg_valid`` six cycles after the issue.
 
 Reset control (``seg_reset_ctrl``)
 ----------------------------------
 
-==================  ===  ==========================================================================
-Port                Dir  Meaning
-==================  ===  ==========================================================================
-clk, axi_clk        in   clocks
-rst_n, axi_rst_n    in   raw reset pins, each through its own ``seg_reset_sync``
-test_mode           in   bypasses both synchronizers
-edit_ready          in   ``u_edit.cfg_ready`` (edit initialization done)
-core_rst            out  clk domain, registered, 1 while the core is in reset
-axi_rst             out  axi_clk domain, registered, 1 while the AXI engine is in reset
-part_rst_n          out  clk domain, registered from ``core_rst``, drives every partition's ``rst_n``
-core_active         out  clk domain, registered, 1 when the core is out of reset and the edit is initialized
-==================  ===  ==========================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``axi_clk``
+     - in
+     - clocks
+   * - ``rst_n``, ``axi_rst_n``
+     - in
+     - raw reset pins, each through its own ``seg_reset_sync``
+   * - ``test_mode``
+     - in
+     - bypasses both synchronizers
+   * - ``edit_ready``
+     - in
+     - ``u_edit.cfg_ready`` (edit initialization done)
+   * - ``core_rst``
+     - out
+     - clk domain, registered, 1 while the core is in reset
+   * - ``axi_rst``
+     - out
+     - axi_clk domain, registered, 1 while the AXI engine is in reset
+   * - ``part_rst_n``
+     - out
+     - clk domain, registered from ``core_rst``, drives every partition's ``rst_n``
+   * - ``core_active``
+     - out
+     - clk domain, registered, 1 when the core is out of reset and the edit is initialized
 
 Both synchronizers are two flip-flops that sample the pin, so assertion and release both land on a clock edge.
 ``core_active`` falls on the same edge as ``core_rst`` rises.
@@ -52,21 +86,45 @@ Ingress (``seg_ingress``)
 
 Port registers, a two-entry skid buffer behind a registered ready, and cell assembly.
 
-=====================  ===  =====================================================================
-Port                   Dir  Meaning
-=====================  ===  =====================================================================
-in_*                   --   the top's ingress port (interface document)
-accept                 in   ``core_active`` and CONTROL.INGRESS_ENABLE, registered; in_ready = ready register AND accept
-cell_valid             out  a cell or an abort marker is offered
-cell_ready             in   the segmenter takes it in this cycle
-cell_data[511:0]       out  bytes 0 to 63 of the cell, byte k in bits 8k+7:8k, unused bytes zero
-cell_bytes[6:0]        out  bytes in this cell, 1 to 64
-cell_first             out  first cell of a packet; ``cell_tag`` is valid
-cell_last              out  last cell of a packet
-cell_abort             out  the open packet ended abnormally; no data, first and last are 0
-cell_tag[31:0]         out  ``in_tag`` of the packet's first beat
-runt_beat              out  pulse: a beat without in_sop arrived with no packet open and was discarded
-=====================  ===  =====================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``in_*``
+     - --
+     - the top's ingress port (interface document)
+   * - ``accept``
+     - in
+     - ``core_active`` and CONTROL.INGRESS_ENABLE, registered; in_ready = ready register AND accept
+   * - ``cell_valid``
+     - out
+     - a cell or an abort marker is offered
+   * - ``cell_ready``
+     - in
+     - the segmenter takes it in this cycle
+   * - ``cell_data[511:0]``
+     - out
+     - bytes 0 to 63 of the cell, byte k in bits 8k+7:8k, unused bytes zero
+   * - ``cell_bytes[6:0]``
+     - out
+     - bytes in this cell, 1 to 64
+   * - ``cell_first``
+     - out
+     - first cell of a packet; ``cell_tag`` is valid
+   * - ``cell_last``
+     - out
+     - last cell of a packet
+   * - ``cell_abort``
+     - out
+     - the open packet ended abnormally; no data, first and last are 0
+   * - ``cell_tag[31:0]``
+     - out
+     - ``in_tag`` of the packet's first beat
+   * - ``runt_beat``
+     - out
+     - pulse: a beat without in_sop arrived with no packet open and was discarded
 
 A beat with ``in_sop`` while a packet is open closes the open packet with an abort marker, then starts the new one.
 
@@ -75,28 +133,60 @@ Segmenter (``seg_segmenter``)
 
 CRC-32 per cell, block and bank selection, write launch, write credits and the hand-over rule.
 
-=========================  ===  ================================================================
-Port                       Dir  Meaning
-=========================  ===  ================================================================
-cell_*                     --   from ``seg_ingress``
-blk_valid, blk_id[7:0]     in   head of the free-block queue in ``seg_alloc``
-blk_take                   out  pops the head in this cycle (only when blk_valid)
-lw_valid                   out  link write: link[lw_block] = lw_next; always accepted
-lw_block[7:0], lw_next[7:0]
-wr_valid[3:0]              out  one per bank, from the launch register
-wr_addr[7:0], wr_data[511:0], wr_crc[31:0], wr_bytes[6:0], wr_last
-                           out  shared write bus to all four banks
-wr_done[3:0]               in   from the banks; registered here before use
-pd_valid, pd_ready         --   packet descriptor to ``seg_sched``
-pd_head[7:0], pd_tail[7:0] out  first and last block
-pd_start_bank[1:0]         out  bank of cell 0
-pd_cells[7:0]              out  cell count, 1 to 144
-pd_last_bytes[6:0]         out  bytes in the last cell, 1 to 64
-pd_multicast               out  tag bit 31
-pd_dest[7:0]               out  destination, or group when multicast
-pd_drop                    out  blocks are to be freed with no copy
-rx_packet, rx_drop         out  pulses for the counters
-=========================  ===  ================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``cell_*``
+     - --
+     - from ``seg_ingress``
+   * - ``blk_valid``, ``blk_id[7:0]``
+     - in
+     - head of the free-block queue in ``seg_alloc``
+   * - ``blk_take``
+     - out
+     - pops the head in this cycle (only when blk_valid)
+   * - ``lw_valid lw_block[7:0]``, ``lw_next[7:0]``
+     - out
+     - link write: link[lw_block] = lw_next; always accepted
+   * - ``wr_valid[3:0]``
+     - out
+     - one per bank, from the launch register
+   * - ``wr_addr[7:0]``, ``wr_data[511:0]``, ``wr_crc[31:0]``, ``wr_bytes[6:0]``, ``wr_last``
+     - out
+     - shared write bus to all four banks
+   * - ``wr_done[3:0]``
+     - in
+     - from the banks; registered here before use
+   * - ``pd_valid``, ``pd_ready``
+     - --
+     - packet descriptor to ``seg_sched``
+   * - ``pd_head[7:0]``, ``pd_tail[7:0]``
+     - out
+     - first and last block
+   * - ``pd_start_bank[1:0]``
+     - out
+     - bank of cell 0
+   * - ``pd_cells[7:0]``
+     - out
+     - cell count, 1 to 144
+   * - ``pd_last_bytes[6:0]``
+     - out
+     - bytes in the last cell, 1 to 64
+   * - ``pd_multicast``
+     - out
+     - tag bit 31
+   * - ``pd_dest[7:0]``
+     - out
+     - destination, or group when multicast
+   * - ``pd_drop``
+     - out
+     - blocks are to be freed with no copy
+   * - ``rx_packet``, ``rx_drop``
+     - out
+     - pulses for the counters
 
 Cell ``i`` of a packet is written to bank ``(start + i) mod 4`` at the address of block ``i / 4`` of the packet.
 ``start`` is the bank after the previous cell written, so the write stream visits the banks in strict rotation across packets.
@@ -109,19 +199,36 @@ A packet that reaches its 145th cell, or ends with an abort marker after at leas
 Allocator (``seg_alloc``)
 -------------------------
 
-=========================  ===  ================================================================
-Port                       Dir  Meaning
-=========================  ===  ================================================================
-blk_valid, blk_id, blk_take --  free-block queue, prefetched from the bitmap
-lw_valid, lw_block, lw_next in  link write from the segmenter, highest priority, never refused
-lr_valid, lr_ready         --   link read request from ``seg_sched`` (``lr_ready`` combinational)
-lr_block[7:0], lr_tag[3:0] in   block to read, tag returned with the answer (context number)
-lrsp_valid, lrsp_tag[3:0], lrsp_next[7:0]
-                           out  answer, exactly ``LINK_READ_LATENCY`` (3) cycles after the request was taken
-fr_valid, fr_ready         --   free request from ``seg_sched``
-fr_head[7:0], fr_tail[7:0] in   blocks of the packet; a walk of the link table frees those between them
-free_blocks[8:0]           out  number of free blocks, 0 to 256, for STATUS
-=========================  ===  ================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``blk_valid``, ``blk_id``, ``blk_take``
+     - --
+     - free-block queue, prefetched from the bitmap
+   * - ``lw_valid``, ``lw_block``, ``lw_next``
+     - in
+     - link write from the segmenter, highest priority, never refused
+   * - ``lr_valid``, ``lr_ready``
+     - --
+     - link read request from ``seg_sched`` (``lr_ready`` combinational)
+   * - ``lr_block[7:0]``, ``lr_tag[3:0]``
+     - in
+     - block to read, tag returned with the answer (context number)
+   * - ``lrsp_valid``, ``lrsp_tag[3:0]``, ``lrsp_next[7:0]``
+     - out
+     - answer, exactly ``LINK_READ_LATENCY`` (3) cycles after the request was taken
+   * - ``fr_valid``, ``fr_ready``
+     - --
+     - free request from ``seg_sched``
+   * - ``fr_head[7:0]``, ``fr_tail[7:0]``
+     - in
+     - blocks of the packet; a walk of the link table frees those between them
+   * - ``free_blocks[8:0]``
+     - out
+     - number of free blocks, 0 to 256, for STATUS
 
 One SRAM port (``seg_sram_256x32``, next block in bits 7:0) serves link writes, link reads and free walks, in that order of priority.
 A free walk frees ``head``, then reads ``link[b]`` for each block until it reaches ``tail``. When ``head`` equals ``tail`` it needs no read.
@@ -132,29 +239,54 @@ Scheduler (``seg_sched``)
 
 Packet slots, multicast expansion, copy contexts, credits and the issue register.
 
-================================  ===  ======================================================
-Port                              Dir  Meaning
-================================  ===  ======================================================
-pd_*                              --   from the segmenter
-rd_valid[3:0], rd_addr[3:0][7:0]  out  issue register, one copy per bank
-hq_valid, hq_dest[7:0], hq_first, hq_last, hq_bytes[6:0], hq_skip
-                                  out  issue register, header request to the edit
-cl_req_valid, cl_req_index[8:0]   out  copy-list lookup (index bit 8 selects table B)
-cl_rsp_valid, cl_rsp_data[63:0]   in   answer from the edit, 4 cycles after the request
-cfg_valid, cfg_write, cfg_table[1:0], cfg_index[7:0], cfg_wdata[127:0]
-                                  out  table access slot register, to the edit
-tbl_valid, tbl_write, tbl_table, tbl_index, tbl_wdata
-                                  in   pending table access from ``seg_regs``
-tbl_taken                         out  pulse: the access was placed on ``cfg_*``
-cr_valid, cr_dest[7:0]            in   credit return, registered at the east edge, already gated by ``eg_active``
-credit_limit[5:0]                 in   CREDIT_LIMIT
-dest_enable[255:0]                in   DEST_ENABLE registers
-en_wr_valid, en_wr_word[2:0], en_wr_data[31:0]
-                                  in   a write to DEST_ENABLE word ``en_wr_word``, for active copies
-lr_*, lrsp_*, fr_*                --   to and from ``seg_alloc``
-zero_copy, disabled_copy, credit_overflow, list_error
-                                  out  pulses for the counters
-================================  ===  ======================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``pd_*``
+     - --
+     - from the segmenter
+   * - ``rd_valid[3:0]``, ``rd_addr[3:0][7:0]``
+     - out
+     - issue register, one copy per bank
+   * - ``hq_valid``, ``hq_dest[7:0]``, ``hq_first``, ``hq_last``, ``hq_bytes[6:0]``, ``hq_skip``
+     - out
+     - issue register, header request to the edit
+   * - ``cl_req_valid``, ``cl_req_index[8:0]``
+     - out
+     - copy-list lookup (index bit 8 selects table B)
+   * - ``cl_rsp_valid``, ``cl_rsp_data[63:0]``
+     - in
+     - answer from the edit, 4 cycles after the request
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_table[1:0]``, ``cfg_index[7:0]``, ``cfg_wdata[127:0]``
+     - out
+     - table access slot register, to the edit
+   * - ``tbl_valid``, ``tbl_write``, ``tbl_table``, ``tbl_index``, ``tbl_wdata``
+     - in
+     - pending table access from ``seg_regs``
+   * - ``tbl_taken``
+     - out
+     - pulse: the access was placed on ``cfg_*``
+   * - ``cr_valid``, ``cr_dest[7:0]``
+     - in
+     - credit return, registered at the east edge, already gated by ``eg_active``
+   * - ``credit_limit[5:0]``
+     - in
+     - CREDIT_LIMIT
+   * - ``dest_enable[255:0]``
+     - in
+     - DEST_ENABLE registers
+   * - ``en_wr_valid``, ``en_wr_word[2:0]``, ``en_wr_data[31:0]``
+     - in
+     - a write to DEST_ENABLE word ``en_wr_word``, for active copies
+   * - ``lr_*``, ``lrsp_*``, ``fr_*``
+     - --
+     - to and from ``seg_alloc``
+   * - ``zero_copy``, ``disabled_copy``, ``credit_overflow``, ``list_error``
+     - out
+     - pulses for the counters
 
 A template or sequence-number access is placed on ``cfg_*`` in a cycle with no issue (``hq_valid`` low), at most two cycles after ``tbl_valid`` rises.
 A copy-list access is placed in a cycle with no lookup, once no lookup is in flight and before the next packet's first lookup,
@@ -163,21 +295,36 @@ so each packet's expansion sees the old or the new descriptor, never a mixture.
 Edit partition (``seg_edit``)
 -----------------------------
 
-=================================  ===  =====================================================
-Port                               Dir  Meaning
-=================================  ===  =====================================================
-clk, rst_n, scan_en, test_mode, scan_in[7:0], scan_out[7:0]
-                                   in   ``rst_n`` is synchronous from a top register, registered again inside
-hq_valid, hq_dest[7:0], hq_first, hq_last, hq_bytes[6:0], hq_skip
-                                   in   header request
-hdr_valid, hdr_data[63:0]          out  header, five cycles after the request; zero while hdr_valid is low
-cl_req_valid, cl_req_index[8:0]    in   copy-list lookup
-cl_rsp_valid, cl_rsp_data[63:0]    out  descriptor, four cycles after the lookup; zero while invalid
-cfg_valid, cfg_write, cfg_table[1:0], cfg_index[7:0], cfg_wdata[127:0]
-                                   in   table access in a free slot
-cfg_rsp_valid, cfg_rdata[127:0]    out  five cycles after the access; read data, zero for a write
-cfg_ready                          out  initialization done
-=================================  ===  =====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in
+     - ``rst_n`` is synchronous from a top register, registered again inside
+   * - ``hq_valid``, ``hq_dest[7:0]``, ``hq_first``, ``hq_last``, ``hq_bytes[6:0]``, ``hq_skip``
+     - in
+     - header request
+   * - ``hdr_valid``, ``hdr_data[63:0]``
+     - out
+     - header, five cycles after the request; zero while hdr_valid is low
+   * - ``cl_req_valid``, ``cl_req_index[8:0]``
+     - in
+     - copy-list lookup
+   * - ``cl_rsp_valid``, ``cl_rsp_data[63:0]``
+     - out
+     - descriptor, four cycles after the lookup; zero while invalid
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_table[1:0]``, ``cfg_index[7:0]``, ``cfg_wdata[127:0]``
+     - in
+     - table access in a free slot
+   * - ``cfg_rsp_valid``, ``cfg_rdata[127:0]``
+     - out
+     - five cycles after the access; read data, zero for a write
+   * - ``cfg_ready``
+     - out
+     - initialization done
 
 After reset the edit writes ``DESC_EMPTY`` to all 256 entries of both copy-list tables and zero to all 128 words of sequence numbers, one entry per cycle, then raises ``cfg_ready``.
 Templates keep their contents.
@@ -187,25 +334,39 @@ Header of a cell: ``h48 = {template[47:24], last, bytes[6:0], seq[15:0]}`` and `
 ``seq`` is the destination's 32-bit sequence number before the cell; the stored number becomes ``seq + 1``.
 A request with ``hq_skip`` advances the number by one with no header.
 The 128x64 register file holds destination ``d`` in word ``d / 2``, bits 31:0 for even ``d`` and 63:32 for odd ``d``.
-It is read at I2 for the request in I1 and written at I4 with a mask of the destination's half. The two requests before it are bypassed by destination.
+It is read on the edge into I2 with the address in the I1 register, and the data is registered at I3, where the bypass and the increment are done.
+The write port is driven from that I3 logic, so the masked write of the destination's half lands on the edge into I4.
+The two requests ahead are therefore the only ones not yet in the register file, and they are bypassed by full destination, the nearer one first.
+A write driven from an I4 register would land one edge later and need a third bypass stage.
 A sequence-number access from ``cfg_*`` travels the same pipeline: a read returns the bypassed value and a write replaces it.
 
 Bank partition (``seg_bank``)
 -----------------------------
 
-=================================  ===  =====================================================
-Port                               Dir  Meaning
-=================================  ===  =====================================================
-clk, rst_n, scan_en, test_mode, scan_in[7:0], scan_out[7:0]
-                                   in   as for the edit
-wr_valid, wr_addr[7:0], wr_data[511:0], wr_crc[31:0], wr_bytes[6:0], wr_last
-                                   in   a cell to write (west edge)
-wr_done                            out  one pulse for each cell written into the SRAMs, in order
-rd_valid, rd_addr[7:0]             in   read (east edge)
-rsp_valid, rsp_data[511:0], rsp_crc[31:0], rsp_bytes[6:0], rsp_last, rsp_error
-                                   out  five cycles after the read; all zero while rsp_valid is low
-rd_hazard                          out  pulse: a read found a write to its address still buffered
-=================================  ===  =====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in
+     - as for the edit
+   * - ``wr_valid``, ``wr_addr[7:0]``, ``wr_data[511:0]``, ``wr_crc[31:0]``, ``wr_bytes[6:0]``, ``wr_last``
+     - in
+     - a cell to write (west edge)
+   * - ``wr_done``
+     - out
+     - one pulse for each cell written into the SRAMs, in order
+   * - ``rd_valid``, ``rd_addr[7:0]``
+     - in
+     - read (east edge)
+   * - ``rsp_valid``, ``rsp_data[511:0]``, ``rsp_crc[31:0]``, ``rsp_bytes[6:0]``, ``rsp_last``, ``rsp_error``
+     - out
+     - five cycles after the read; all zero while rsp_valid is low
+   * - ``rd_hazard``
+     - out
+     - pulse: a read found a write to its address still buffered
 
 Four ``seg_sram_256x128`` hold the payload (bits 127:0, 255:128, 383:256, 511:384) and one ``seg_sram_256x64`` holds ``{24'b0, last, bytes, crc}``.
 Reads always win the SRAMs and never wait. A write waits in the input register and a buffer of ``WRITE_BUFFER_DEPTH`` entries for a cycle with no read.
@@ -225,26 +386,48 @@ Registers (``seg_regs``)
 The AXI4-Lite engine in the axi_clk domain, and the register file and counters in the clk domain (interface document).
 The engine is ``seg_axi_engine``, instantiated inside ``seg_regs``.
 
-================================================  ===  ==========================================================
-Port                                              Dir  Meaning
-================================================  ===  ==========================================================
-clk, axi_clk                                      in   clocks
-core_rst, axi_rst, core_active                    in   from ``seg_reset_ctrl``
-axi_aw*, axi_w*, axi_b*, axi_ar*, axi_r*          --   the AXI4-Lite port (interface document); ``axi_awaddr`` and ``axi_araddr`` are 16 bits
-rx_packet, rx_drop, runt_beat, zero_copy,         in   event pulses, one count each, registered here before the counters
-disabled_copy, tx_cell, crc_error,
-credit_overflow, bank_hazard, cell_mismatch,
-list_error
-free_blocks[8:0]                                  in   from ``seg_alloc``, registered here for STATUS
-tbl_valid, tbl_write, tbl_table[1:0],             out  pending table access, held until ``tbl_taken``
-tbl_index[7:0], tbl_wdata[127:0]
-tbl_taken                                         in   the access was placed on ``cfg_*``; ``tbl_valid`` falls on the next edge
-cfg_rsp_valid, cfg_rdata[127:0]                   in   answer of the edit; a read loads TBL_DATA0 to 3, and TABLE_BUSY clears
-ingress_enable                                    out  CONTROL.INGRESS_ENABLE
-credit_limit[5:0]                                 out  CREDIT_LIMIT
-dest_enable[255:0]                                out  DEST_ENABLE0 to 7, destination ``d`` in bit ``d``
-en_wr_valid, en_wr_word[2:0], en_wr_data[31:0]    out  one cycle, in the first cycle that ``dest_enable`` shows the written word
-================================================  ===  ==========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``axi_clk``
+     - in
+     - clocks
+   * - ``core_rst``, ``axi_rst``, ``core_active``
+     - in
+     - from ``seg_reset_ctrl``
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - --
+     - the AXI4-Lite port (interface document); ``axi_awaddr`` and ``axi_araddr`` are 16 bits
+   * - ``rx_packet``, ``rx_drop``, ``runt_beat``, ``zero_copy``, ``disabled_copy``, ``tx_cell``, ``crc_error``, ``credit_overflow``, ``bank_hazard``, ``cell_mismatch``, ``list_error``
+     - in
+     - event pulses, one count each, registered here before the counters
+   * - ``free_blocks[8:0]``
+     - in
+     - from ``seg_alloc``, registered here for STATUS
+   * - ``tbl_valid``, ``tbl_write``, ``tbl_table[1:0]``, ``tbl_index[7:0]``, ``tbl_wdata[127:0]``
+     - out
+     - pending table access, held until ``tbl_taken``
+   * - ``tbl_taken``
+     - in
+     - the access was placed on ``cfg_*``; ``tbl_valid`` falls on the next edge
+   * - ``cfg_rsp_valid``, ``cfg_rdata[127:0]``
+     - in
+     - answer of the edit; a read loads TBL_DATA0 to 3, and TABLE_BUSY clears
+   * - ``ingress_enable``
+     - out
+     - CONTROL.INGRESS_ENABLE
+   * - ``credit_limit[5:0]``
+     - out
+     - CREDIT_LIMIT
+   * - ``dest_enable[255:0]``
+     - out
+     - DEST_ENABLE0 to 7, destination ``d`` in bit ``d``
+   * - ``en_wr_valid``, ``en_wr_word[2:0]``, ``en_wr_data[31:0]``
+     - out
+     - one cycle, in the first cycle that ``dest_enable`` shows the written word
 
 ``axi_awready`` and ``axi_wready`` rise together for one axi_clk cycle once both ``axi_awvalid`` and ``axi_wvalid`` are high, and ``axi_arready`` for one cycle once ``axi_arvalid`` is high and no write is offered.
 Each is the AND of its own register, ``core_active`` and ``~axi_rst``.
