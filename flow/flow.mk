@@ -18,7 +18,9 @@ seg_bank_MACROS := fakeram_256x128 fakeram_256x64
 seg_edit_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 seg_top_MACROS := fakeram7_256x32
 seg_top_PARTITIONS := seg_bank seg_edit
-seg_top_BLACKBOXES := seg_bank seg_edit
+seg_bank_PDN := pdn_partition
+seg_edit_PDN := pdn_partition
+seg_top_PDN := pdn_top
 
 # Kept out of synthesis: DFFHQx4 has no scan twin, RVT serves the clock gate only
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
@@ -42,7 +44,7 @@ flow-force:
 
 define flow_level
 
-$(1)_RTL = $$(shell python3 flow/scripts/rtl_files.py $(RTL_DIR) $(1) $($(1)_BLACKBOXES))
+$(1)_RTL = $$(shell python3 flow/scripts/rtl_files.py $(RTL_DIR) $(1))
 
 # Clock of the level until its constraints are committed
 build/$(1)/fallback.sdc:
@@ -80,10 +82,10 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
 	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/floorplan.log flow/scripts/floorplan_$(1).tcl
 
 build/$(1)/pdn.sum: build/$(1)/floorplan.odb flow-force
-	$$(call flow_fingerprint,build/$(1)/floorplan.odb flow/scripts/pdn.tcl flow/scripts/load.tcl,)
+	$$(call flow_fingerprint,build/$(1)/floorplan.odb flow/scripts/$($(1)_PDN).tcl flow/scripts/floorplan.tcl flow/scripts/load.tcl,)
 
 build/$(1)/pdn.odb: build/$(1)/pdn.sum
-	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/pdn.log flow/scripts/pdn.tcl
+	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/pdn.log flow/scripts/$($(1)_PDN).tcl
 
 build/$(1)/global_place.sum: build/$(1)/pdn.odb flow-force
 	$$(call flow_fingerprint,build/$(1)/pdn.odb flow/scripts/global_place.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)

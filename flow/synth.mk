@@ -3,7 +3,7 @@
 export PLATFORM = asap7
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 RTL_DIR ?= $(PROJECT_ROOT)/rtl
-export VERILOG_FILES := $(shell python3 $(PROJECT_ROOT)/flow/scripts/rtl_files.py $(RTL_DIR) $(DESIGN_NAME) $(SYNTH_BLACKBOXES))
+export VERILOG_FILES := $(shell python3 $(PROJECT_ROOT)/flow/scripts/rtl_files.py $(RTL_DIR) $(DESIGN_NAME))
 export SDC_FILE = $(FLOW_SDC)
 
 export SYNTH_HDL_FRONTEND = slang

@@ -13,10 +13,9 @@ def strip_comments(text):
 
 def main():
     if len(sys.argv) < 3:
-        sys.exit("usage: rtl_files.py RTL_DIR TOP [BLACK_BOX ...]")
+        sys.exit("usage: rtl_files.py RTL_DIR TOP")
     rtl_dir = Path(sys.argv[1])
     top = sys.argv[2]
-    black_boxes = set(sys.argv[3:])
 
     # Index modules and packages by file
     sources = {}
@@ -32,7 +31,9 @@ def main():
     if top not in module_file:
         sys.exit(f"rtl_files: no module {top} in {rtl_dir}")
 
-    # Walk the hierarchy from the top, stopping at black boxes
+    # Walk the hierarchy from the top
+    # A black box keeps its sources, because the reader still resolves the
+    # modules that it instantiates.
     files = []
     packages = []
     pending = [top]
@@ -49,8 +50,6 @@ def main():
         for package in re.findall(r"\b(\w+)::", text):
             if package in package_file and package_file[package] not in packages:
                 packages.append(package_file[package])
-        if name in black_boxes:
-            continue
         for child in module_file:
             if child == name:
                 continue

@@ -40,3 +40,31 @@ tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+
+# Drop the parameters that the reader gives black-box instances
+# The partitions are built with their defaults, and the timer's netlist reader
+# cannot read the long constants among them.
+if { [info exists ::env(SYNTH_BLACKBOXES)] } {
+  set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
+  set lines [split [read $netlist] "\n"]
+  close $netlist
+  set kept {}
+  set skipping ""
+  foreach line $lines {
+    if { $skipping != "" } {
+      if { [regexp {^\s*\) (.*)$} $line -> rest] } {
+        lappend kept "  $skipping $rest"
+        set skipping ""
+      }
+      continue
+    }
+    if { [regexp {^\s*(\S+) #\($} $line -> type] && $type in $::env(SYNTH_BLACKBOXES) } {
+      set skipping $type
+      continue
+    }
+    lappend kept $line
+  }
+  set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v w]
+  puts -nonewline $netlist [join $kept "\n"]
+  close $netlist
+}

@@ -1,0 +1,112 @@
+# Top-level floorplan
+
+source flow/scripts/load.tcl
+source flow/scripts/floorplan.tcl
+read_db $build/scan.odb
+set block [ord::get_db_block]
+
+# Size the regions from the placed partitions' outlines
+set banks [lmap name {u_bank0 u_bank1 u_bank2 u_bank3} { $block findInst $name }]
+set edit [$block findInst u_edit]
+set link [find_by_master fakeram7_256x32]
+if { "NULL" in $banks || $edit == "NULL" || [llength $link] != 1 } {
+  error "floorplan: expected u_bank0 to u_bank3, u_edit and one 256x32 SRAM"
+}
+lassign [master_size [lindex $banks 0]] bank_width bank_height
+lassign [master_size $edit] edit_width edit_height
+lassign [master_size $link] link_width link_height
+set channel [expr { floor($max_channel / $row_pair) * $row_pair }]
+
+# Derive the west strip from the top's own cells at the target utilization
+# The east column is as wide as the edit partition, and its part below u_edit
+# holds the scheduler, allocator, link SRAM and merge.
+lassign [design_area] cell_area macro_area
+set core_height [expr { 2 * $bank_height + $channel }]
+set column_width [snap_up $edit_width $site_width]
+set column_area [expr { $column_width * ($core_height - $edit_height - $channel) }]
+set needed_area [expr { ($cell_area + $link_width * $link_height) / $target_utilization }]
+set strip_width [expr { max(20.0, ($needed_area - $column_area) / $core_height) }]
+set fixed_width [expr { 2 * $bank_width + 2 * $channel + $column_width }]
+
+# Widen the strip for a die about 1.2 times wider than tall
+set die_height [expr { $core_height + 2 * $core_margin }]
+set strip_width [expr { max($strip_width, 1.2 * $die_height - 2 * $core_margin - $fixed_width) }]
+set strip_width [snap_up $strip_width $row_pair]
+set core_width [expr { $strip_width + $fixed_width }]
+set die_width [expr { $core_width + 2 * $core_margin }]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+    [expr { $core_margin + $core_width }] [expr { $core_margin + $core_height }]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: west strip %.2f um, east column %.2f um, channels %.2f um" \
+  $strip_width $column_width $channel]
+
+# Place the bank array: north banks R0, south banks MX, so every bank's clock and
+# scan pins face the central channel and its write port faces west
+set west_x [expr { $core_margin + $strip_width }]
+set east_x [expr { $west_x + $bank_width + $channel }]
+set south_y $core_margin
+set north_y [expr { $south_y + $bank_height + $channel }]
+place_fixed [lindex $banks 0] $west_x $north_y R0
+place_fixed [lindex $banks 1] $east_x $north_y R0
+place_fixed [lindex $banks 2] $west_x $south_y MX
+place_fixed [lindex $banks 3] $east_x $south_y MX
+
+# Place the edit partition beside u_bank1, its pins facing the scheduler below
+set column_x [expr { $east_x + $bank_width + $channel }]
+set top [expr { $core_margin + $core_height }]
+place_fixed $edit $column_x [expr { $top - $edit_height }] R0
+
+# Place the link SRAM beside u_bank3, its pins facing the scheduler to the east
+place_fixed $link [snap [expr { $column_x + $macro_halo }] $site_width] \
+  [snap [expr { $south_y + ($bank_height - $link_height) / 2.0 }] $row_pair] MY
+
+# Place ingress west, egress east beside the merge, AXI and clocks north, scan south
+set strip_right [expr { $core_margin + $strip_width }]
+pin_group left [expr { 0.25 * $die_height }] [expr { 0.75 * $die_height }] {in_*}
+pin_group right $core_margin [expr { $top - $edit_height - $channel }] {eg_*}
+pin_group top $core_margin $strip_right {axi_* rst_n}
+set trunk_x [expr { $west_x + $bank_width }]
+pin_group top $trunk_x [expr { $trunk_x + $channel }] {clk}
+pin_group bottom $core_margin [expr { $die_width - $core_margin }] {scan_* test_mode}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+
+# Insert taps, and cut rows inside the halos
+# Rows in the channels between partitions are too short for tapcell, so they get
+# a tap each by hand: repeaters for the buses that cross the banks go there.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] == $tap_master } {
+    lassign [$inst getLocation] x y
+    dict lappend taps $y $x
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set tapped 0
+  if { [dict exists $taps [$box yMin]] } {
+    foreach x [dict get $taps [$box yMin]] {
+      if { $x >= [$box xMin] && $x < [$box xMax] } {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if { !$tapped } {
+    set tap [odb::dbInst_create $block $tap_master TAP_CHANNEL_$added]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus LOCKED
+    incr added
+  }
+}
+puts "floorplan: $added taps added in channel rows"
+
+report_floorplan
+write_db $build/floorplan.odb
