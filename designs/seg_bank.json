@@ -21,6 +21,8 @@
       "rtl/seg_axi_engine.sv",
       "rtl/seg_clock_gate.sv",
       "rtl/seg_edit.sv",
+      "rtl/seg_edit_header.sv",
+      "rtl/seg_edit_sequence.sv",
       "rtl/seg_ingress.sv",
       "rtl/seg_merge.sv",
       "rtl/seg_regs.sv",

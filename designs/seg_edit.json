@@ -2,10 +2,12 @@
   "top": "seg_edit",
   "files": [
     "rtl/seg_pkg.sv",
-    "rtl/seg_sram_256x128.sv",
-    "rtl/seg_sram_256x64.sv",
-    "rtl/seg_rf_128x64.sv",
     "rtl/seg_edit.sv",
+    "rtl/seg_sram_256x64.sv",
+    "rtl/seg_sram_256x128.sv",
+    "rtl/seg_rf_128x64.sv",
+    "rtl/seg_edit_sequence.sv",
+    "rtl/seg_edit_header.sv",
     "rtl/macros/fakeram_256x128.sv",
     "rtl/macros/fakeram_256x64.sv",
     "rtl/macros/fakeregfile_128x64.sv"

@@ -7,6 +7,8 @@
     "rtl/seg_bank.sv",
     "rtl/seg_clock_gate.sv",
     "rtl/seg_edit.sv",
+    "rtl/seg_edit_header.sv",
+    "rtl/seg_edit_sequence.sv",
     "rtl/seg_ingress.sv",
     "rtl/seg_merge.sv",
     "rtl/seg_regs.sv",
