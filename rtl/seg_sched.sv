@@ -198,7 +198,10 @@ module seg_sched
   logic expand_disabled;
   logic issue_normal;
   logic [7:0] issue_dest;
+  logic [CREDIT_WIDTH-1:0] issue_count;
   logic issue_to_return;
+  logic return_in_context;
+  logic [CREDIT_WIDTH-1:0] return_context_count;
   logic [7:0] return_dest;
   logic return_accept;
   logic [7:0] read_dest;
@@ -229,7 +232,10 @@ module seg_sched
     .en_data         (en_wr_data),
     .issue_normal    (issue_normal),
     .issue_dest      (issue_dest),
+    .issue_count     (issue_count),
     .issue_to_return (issue_to_return),
+    .return_in_context (return_in_context),
+    .return_context_count (return_context_count),
     .return_dest     (return_dest),
     .return_accept   (return_accept),
     .read_dest       (read_dest),
@@ -263,7 +269,10 @@ module seg_sched
     .credit_limit    (credit_limit),
     .issue_valid     (issue_normal),
     .issue_dest      (issue_dest),
+    .issue_count     (issue_count),
     .issue_to_return (issue_to_return),
+    .return_in_context (return_in_context),
+    .return_context_count (return_context_count),
     .return_dest     (return_dest),
     .return_accept   (return_accept),
     .read_dest       (read_dest),
@@ -397,9 +406,12 @@ module seg_sched
   end
 
   // Check the slot bookkeeping
-  copies_bounded: assert property (@(posedge clk) disable iff (rst)
-    finished |-> copies[finished_slot] != '0 || (created && cand_slot == finished_slot));
+  logic finished_from_zero;
+
+  assign finished_from_zero = copies[finished_slot] == '0 && !(created && cand_slot == finished_slot);
+
+  copies_bounded: assert property (@(posedge clk) disable iff (rst) !(finished && finished_from_zero));
   fixed_issue_slot: assert property (@(posedge clk) disable iff (rst)
-    cfg_valid && cfg_table[1] |-> !hq_valid);
+    !(cfg_valid && cfg_table[1] && hq_valid));
 
 endmodule

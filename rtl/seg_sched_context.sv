@@ -29,7 +29,10 @@ module seg_sched_context
   // Credits
   output logic issue_normal,
   output logic [7:0] issue_dest,
+  output logic [CREDIT_WIDTH-1:0] issue_count,
   output logic issue_to_return,
+  output logic return_in_context,
+  output logic [CREDIT_WIDTH-1:0] return_context_count,
   input  logic [7:0] return_dest,
   input  logic return_accept,
   output logic [7:0] read_dest,
@@ -220,6 +223,7 @@ module seg_sched_context
   end
 
   assign issue_to_return = issue_normal && (grant & match_return) != '0;
+  assign return_in_context = match_return != '0;
 
   // Track each destination's credits in its contexts
   // A new copy copies the count of a context with its destination, because the
@@ -240,6 +244,16 @@ module seg_sched_context
       end
       if (match_dest[c]) begin
         credit_same = credit_same | credit_next[c];
+      end
+    end
+    issue_count = '0;
+    return_context_count = '0;
+    for (int c = 0; c < N; c++) begin
+      if (grant[c]) begin
+        issue_count = issue_count | credit_next[c];
+      end
+      if (match_return[c]) begin
+        return_context_count = return_context_count | credit_next[c];
       end
     end
     if (match_dest != '0) begin
@@ -445,9 +459,9 @@ module seg_sched_context
   end
 
   // Check one issue per bank and one active copy per destination
-  single_bank: assert property (@(posedge clk) disable iff (rst) $onehot0(rd_valid));
-  skip_reads_nothing: assert property (@(posedge clk) disable iff (rst) hq_skip |-> rd_valid == '0);
+  single_bank: assert property (@(posedge clk) disable iff (rst) (rd_valid & (rd_valid - 4'd1)) == 4'd0);
+  skip_reads_nothing: assert property (@(posedge clk) disable iff (rst) !(hq_skip && rd_valid != 4'd0));
   link_answer_expected: assert property (@(posedge clk) disable iff (rst)
-    lrsp_valid |-> valid[lrsp_tag] && link_wait[lrsp_tag]);
+    !lrsp_valid || (valid[lrsp_tag] && link_wait[lrsp_tag]));
 
 endmodule

@@ -13,7 +13,10 @@ module seg_sched_credit
 
   input  logic issue_valid,
   input  logic [7:0] issue_dest,
+  input  logic [CREDIT_WIDTH-1:0] issue_count,
   input  logic issue_to_return,
+  input  logic return_in_context,
+  input  logic [CREDIT_WIDTH-1:0] return_context_count,
 
   output logic [7:0] return_dest,
   output logic return_accept,
@@ -54,19 +57,22 @@ module seg_sched_credit
     end
   end
 
-  // Apply returns and issues; both in one cycle leave the counter unchanged
+  // Write back the counts of the contexts, or count a return to an idle destination
+  // Every context of a destination holds its count, so the array needs no adder per counter.
+  logic [CREDIT_WIDTH-1:0] return_count_next;
+
+  assign return_count_next = return_in_context ? return_context_count : return_count + 1'b1;
+
   always_ff @(posedge clk) begin
     for (int d = 0; d < DESTINATIONS; d++) begin
       if (rst) begin
         credit[d] <= '0;
       end
-      else begin
-        if (return_accept && return_dest == 8'(d) && !(issue_valid && issue_dest == 8'(d))) begin
-          credit[d] <= credit[d] + 1'b1;
-        end
-        else if (issue_valid && issue_dest == 8'(d) && !(return_accept && return_dest == 8'(d))) begin
-          credit[d] <= credit[d] - 1'b1;
-        end
+      else if (issue_valid && issue_dest == 8'(d)) begin
+        credit[d] <= issue_count;
+      end
+      else if (return_accept && return_dest == 8'(d)) begin
+        credit[d] <= return_count_next;
       end
     end
   end
