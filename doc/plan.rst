@@ -252,5 +252,32 @@ Two Murphi models check the buffer-ownership messages and the sequence-number pi
 Protocol models
 ^^^^^^^^^^^^^^^
 
-The buffer model and the sequence model are in ``model/``.
-Their results and what each leaves out are given in the run records.
+Two Murphi models check the parts of the design where a pipeline or a message protocol reads shared state and changes it later.
+You run them with ``make model``, outside CI, and each finishes in under five minutes.
+
+The buffer model (``model/buffer.m``) covers allocation, cell writes through a bank's write buffer, ``wr_done``, hand-over, expansion into copies, issue, read, free and credits.
+It uses 2 banks, 3 blocks of one cell per bank, 2 packet slots, 2 destinations, 2 copy contexts, packets of 1 to 3 cells, a write-buffer depth of 1 and a credit limit of 1.
+A message that a state does not expect is an error, for example a ``wr_done`` with no write outstanding, or a link read of a block the copy does not own.
+It checks that a block is never both free and owned, never freed twice and never freed while a copy still reads it, that a read returns the cell written for its packet, that copies keep packet order per destination, that credits are conserved, and that every state can drain to an empty buffer.
+With the hand-over rule above it passes (2.7 million states, about 110 s on 4 threads).
+With a packet handed over on its last cell's ``wr_done`` alone, it finds the stale read of DR-1 within a second: a 2-cell packet's first cell waits in bank 1's write buffer while its last cell retires in bank 0, the packet is handed over, and its first cell is read from bank 1 before the write lands.
+The top-level run ``dr1_hazard`` repeats that case.
+
+Writing the model settled three rules that the RTL follows.
+A packet's blocks are freed only when its expansion is complete and no copy of it is live, because copies can finish while later destinations are still being expanded.
+A new copy waits for every older copy to the same destination.
+A free walk reads a block's link before it frees the block, so the segmenter cannot take and relink the block before the walk has read it.
+The model leaves out destination disable and skips, copy-list lookups, credit overflow, resets and cycle timing, and samples the SRAM at issue, which holds because a freed block takes more cycles to be written again than a read takes to reach the SRAM.
+
+The sequence model (``model/sequence.m``) steps the sequence-number pipeline cycle by cycle: issue, the I2 read of a 64-bit word, the bypass at I3, the masked half-word write and the register file's own behaviour when a read and a write hit one word on one edge.
+It uses 4 destinations in 2 words and 2-bit numbers, with header requests, skips, and register reads and writes of sequence numbers as issue bubbles.
+It checks that every header carries its destination's previous number plus one, with a skip counting one, that a register write sets the next number exactly, that a register read returns the current number, and that the other half of a word never changes.
+It passes (1.77 million states, about 65 s on 4 threads), and deadlock cannot occur because the pipeline never stalls.
+With one bypass stage it finds a repeated number (a request, an idle cycle and a request to the same destination: the second read lands on the edge of the first write and gets the old word).
+With an unmasked write it finds the neighbour's number overwritten.
+Both cases are directed tests.
+
+The model settled the pipeline edges: the register file is read on the edge into I2, the bypass and increment are done on the registered data at I3, and the write is driven from I3 so it lands on the edge into I4.
+Exactly two requests ahead are then not yet in the register file.
+A register read of a sequence number returns the number that the next header to that destination will carry.
+The model leaves out templates, copy lists, the header fields and CRC, initialization and reset, the 32-bit width and the 256 destinations.
