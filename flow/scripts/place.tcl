@@ -20,7 +20,7 @@ report_slack repair_design
 # Repair setup, now allowing SLVT where a path needs it
 unset_dont_use {*_ASAP7_75t_SL}
 set_flow_dont_use
-repair_timing -setup -repair_tns 100 -setup_margin 5 -max_utilization 70
+repair_timing -setup -repair_tns 100 -setup_margin 5
 detailed_placement -max_displacement {500 400}
 optimize_mirroring
 estimate_parasitics -placement
