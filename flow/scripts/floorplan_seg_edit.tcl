@@ -21,11 +21,16 @@ set stack_gap [expr { 2 * $macro_halo }]
 set west_height [expr { $template_height + $stack_gap + $sequence_height }]
 set columns_width [expr { $template_width + $channel + $list_width }]
 
-# Size the core from the synthesized area, about 1.75 times taller than wide
+# Size the core from the synthesized area: as wide as the two columns, or wider
+# if the logic band under them would fall below 20 um
 lassign [design_area] cell_area macro_area
 set core_area [expr { ($cell_area + $macro_area) / $target_utilization }]
-set core_height [snap_up [expr { max(sqrt(1.75 * $core_area), $west_height + 20.0) }] $row_pair]
-set core_width [snap_up [expr { max($core_area / $core_height, $columns_width + 20.0) }] $site_width]
+set core_width [snap_up $columns_width $site_width]
+set core_height [snap_up [expr { $core_area / $core_width }] $row_pair]
+if { $core_height < $west_height + 20.0 } {
+  set core_height [snap_up [expr { $west_height + 20.0 }] $row_pair]
+  set core_width [snap_up [expr { $core_area / $core_height }] $site_width]
+}
 set die_width [expr { $core_width + 2 * $core_margin }]
 set die_height [expr { $core_height + 2 * $core_margin }]
 initialize_floorplan -site asap7sc7p5t \
@@ -34,14 +39,14 @@ initialize_floorplan -site asap7sc7p5t \
     [expr { $core_margin + $core_width }] [expr { $core_margin + $core_height }]]
 source $platform/openRoad/make_tracks.tcl
 
-# Place the columns flush with the core's west and north edges
+# Place the columns flush with the core's west, east and north edges
 set top [expr { $core_margin + $core_height }]
 set west_x $core_margin
 set channel_x [expr { $west_x + $template_width }]
 place_fixed $template $west_x [expr { $top - $template_height }] MY
 place_fixed $sequence [snap [expr { $channel_x - $sequence_width }] $site_width] \
   [expr { $top - $west_height }] MY
-set east_x [snap [expr { $channel_x + $channel }] $site_width]
+set east_x [expr { $core_margin + $core_width - [snap_up $list_width $site_width] }]
 place_fixed [lindex $lists 0] $east_x [expr { $top - $list_height }] R0
 place_fixed [lindex $lists 1] $east_x [expr { $top - 2 * $list_height - $stack_gap }] R0
 

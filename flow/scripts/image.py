@@ -49,6 +49,6 @@ for kind in ("die", "macro", "tap", "cell", "flop", "pin"):
     view.insert_layer(view.end_layers(), node)
 view.zoom_fit()
 bbox = top.dbbox()
-width = 1600
-view.save_image(png, width, int(width * bbox.height() / bbox.width()))
+scale = 1600 / max(bbox.width(), bbox.height())
+view.save_image(png, int(scale * bbox.width()), int(scale * bbox.height()))
 print(f"image: wrote {png}")
