@@ -28,7 +28,7 @@ if ! iverilog -g2012 -gsupported-assertions -o "$out/seg_top_xcheck.vvp" -s seg_
   "${sources[@]}" > "$out/compile.log" 2>&1; then
   echo "xcheck: Icarus cannot compile the RTL:"
   grep -E "^[^ :]+:[0-9]+: (error|syntax error|sorry|assert)" "$out/compile.log" |
-  grep -v "sorry: constant selects in always_\* processes" | sort -u -t: -k1,2 | head -n 20 |
+  grep -v "sorry: constant selects in always_\* processes" | sort -u -t: -k1,1 -k2,2n | head -n 20 |
   while IFS=: read -r file line message; do
     echo "  $file:$line:$message"
     echo "    $(sed -n "${line}p" "$file" | sed 's/^ *//')"
