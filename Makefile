@@ -31,3 +31,4 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/flow.mk
+-include scripts/checks.mk
