@@ -51,12 +51,17 @@ for level in $levels; do
   pids[$level]=$!
 done
 
+# Synthesize the top in the background, since it takes longest
+echo "ci: start seg_top-synth"
+top_start=$SECONDS
+make --no-print-directory -f flow/flow.mk seg_top-synth > "$logs/seg_top-synth.log" 2>&1 &
+top_synth=$!
+
 # Place the bank through global placement and check its floorplan
 step seg_bank-flow make --no-print-directory -f flow/flow.mk ci-bank
-
-# Synthesize the other levels for their early runs
 step seg_edit-synth make --no-print-directory -f flow/flow.mk seg_edit-synth
-step seg_top-synth make --no-print-directory -f flow/flow.mk seg_top-synth
+wait $top_synth
+record seg_top-synth $? $((SECONDS - top_start))
 
 # Hold each level's constraints to its limits before routing
 early_database() {
