@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 export NUM_THREADS=${NUM_THREADS:-4}
+signoff_cores=${SIGNOFF_CORES:-3}
 levels="seg_top seg_bank seg_edit"
 logs=build/ci
 mkdir -p "$logs"
@@ -46,7 +47,7 @@ declare -A pids
 for level in $levels; do
   echo "ci: start $level-function"
   started[$level]=$SECONDS
-  signoff run signoff/$level.toml --only $function_checks -j 3 \
+  signoff run signoff/$level.toml --only $function_checks -j "$signoff_cores" \
     --out build/signoff/$level-ci > "$logs/$level-function.log" 2>&1 &
   pids[$level]=$!
 done
