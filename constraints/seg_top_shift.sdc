@@ -20,7 +20,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
 # Test mode
 # Hold every scan flop on its scan input
 set_case_analysis 1 [get_ports scan_en]
-# Hold test mode on, so the tester drives the resets past the synchronizers and the clock gates stay open
+# Hold test mode on, so the tester drives the resets past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
