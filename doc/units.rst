@@ -76,6 +76,9 @@ Reset control (``seg_reset_ctrl``)
    * - ``core_active``
      - out
      - clk domain, registered, 1 when the core is out of reset and the edit is initialized
+   * - ``core_active_next``
+     - out
+     - next value of ``core_active``, so that ``seg_merge`` can drive ``eg_active`` straight from a register at the east edge
 
 Both synchronizers are two flip-flops that sample the pin, so assertion and release both land on a clock edge.
 ``core_active`` falls on the same edge as ``core_rst`` rises.
@@ -195,6 +198,9 @@ Each bank has ``BANK_WRITE_CREDITS`` (``WRITE_BUFFER_DEPTH`` + 1) credits, taken
 A packet is offered on ``pd_*`` only once every bank has returned ``wr_done`` for every write launched up to its last cell.
 A packet whose tag has a reserved bit set (30:8) is consumed and counted without writing anything.
 A packet that reaches its 145th cell, or ends with an abort marker after at least one cell was written, is handed over with ``pd_drop`` so that its blocks are freed; its remaining cells are discarded.
+``cell_ready`` is a register, so the segmenter takes at most one cell every two cycles, which is the full ingress rate.
+Hand-over waits in a queue of four packets, and ``rx_packet`` pulses at a kept packet's last cell.
+An abort marker from the ingress has ``cell_bytes`` 0 and no valid tag.
 
 Allocator (``seg_alloc``)
 -------------------------
@@ -376,9 +382,35 @@ Merge (``seg_merge``)
 ---------------------
 
 The egress register row at the east edge.
-``eg_valid``, ``eg_payload`` and ``eg_crc`` are the OR of the four banks' responses, ``eg_header`` is ``hdr_data``.
-It also registers ``eg_credit_*`` (``cr_valid`` = ``eg_credit_valid`` while ``eg_active``), drives ``eg_active`` from ``core_active``,
-and counts cells sent, CRC errors, bank hazards and cell mismatches (``rsp_last`` or ``rsp_bytes`` unlike the header's, or ``hdr_valid`` unlike the OR of ``rsp_valid``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``rsp_valid[3:0]``, ``rsp_data``, ``rsp_crc``, ``rsp_bytes``, ``rsp_last``, ``rsp_error``, ``rd_hazard`` (one per bank)
+     - in
+     - bank responses, zero while invalid
+   * - ``hdr_valid``, ``hdr_data[63:0]``
+     - in
+     - header from the edit partition
+   * - ``eg_*``
+     - --
+     - the top's egress port (interface document)
+   * - ``core_active_next``
+     - in
+     - registered into ``eg_active``
+   * - ``cr_valid``, ``cr_dest[7:0]``
+     - out
+     - credit return registered at the east edge, ``eg_credit_valid`` while ``eg_active``
+   * - ``tx_cell``, ``crc_error``, ``bank_hazard``, ``cell_mismatch``
+     - out
+     - pulses for the counters
+
+``eg_valid``, ``eg_payload`` and ``eg_crc`` are the OR of the four banks' responses, and ``eg_header`` is ``hdr_data``.
+A cell mismatch is a response whose ``rsp_last`` or ``rsp_bytes`` differs from the header's fields, or a cycle where ``hdr_valid`` differs from the OR of ``rsp_valid``.
+The mismatch check runs one cycle after the egress row, to keep it off the 300 ps output paths.
 
 Registers (``seg_regs``)
 ------------------------
