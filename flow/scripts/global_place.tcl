@@ -29,7 +29,10 @@ puts "global_place: every endpoint is constrained"
 
 # Buffer the ports, then spread the cells a little above the floorplan's utilization
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density [expr { $target_utilization + 0.12 }] \
+# The top places without timing: its timing-driven mode spent 40 minutes
+# rebuffering a tenth of the 50,000 nets, virtual or not. The place stage repairs it.
+set timing_driven [expr { $level == "seg_top" ? {} : {-timing_driven} }]
+global_placement {*}$timing_driven -density [expr { $target_utilization + 0.12 }] \
   -pad_left 1 -pad_right 1
 connect_supplies
 estimate_parasitics -placement

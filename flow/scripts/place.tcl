@@ -58,6 +58,8 @@ report_wns
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $build/place_paths.rpt
 report_checks -path_delay max -format end -group_path_count 40 > $build/place_ends.rpt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/place_internal.rpt
 puts "place: worst paths in $build/place_paths.rpt"
 
 write_db $build/place.odb
