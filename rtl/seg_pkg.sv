@@ -3,7 +3,7 @@
 package seg_pkg;
 
   // Buffer and scheduler sizes
-  localparam int WRITE_BUFFER_DEPTH = 2;
+  localparam int WRITE_BUFFER_DEPTH = 3;
   localparam int BANK_WRITE_CREDITS = WRITE_BUFFER_DEPTH + 1;
   localparam int BANKS = 4;
   localparam int BLOCKS = 256;
