@@ -31,60 +31,66 @@ record() {
   fi
 }
 
-# Run one step in the foreground
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "ci: start $name"
-  "$@" > "$logs/$name.log" 2>&1
-  record "$name" $? $((SECONDS - start))
-}
-
-# Start the sign-off function checks of every level in the background
+# Start one step in the background
 declare -A started
 declare -A pids
+launch() {
+  local name=$1
+  shift
+  echo "ci: start $name"
+  started[$name]=$SECONDS
+  "$@" > "$logs/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+
+# Wait for a step started by launch
+collect() {
+  local name=$1
+  wait "${pids[$name]}"
+  record "$name" $? $((SECONDS - started[$name]))
+}
+
+# Fail a step whose input was not built
+missing() {
+  echo "ci: $1 was not built"
+  return 1
+}
+
+# Start an early run of a level once its database is built
+early() {
+  local level=$1 database=$2
+  if [ -f "$database" ]; then
+    launch $level-early signoff run signoff/$level.toml --early "$database" -j "$NUM_THREADS" --out build/signoff/$level-early-ci
+  else
+    launch $level-early missing "$database"
+  fi
+}
+
+# Check the sources and the testbench of every level
 for level in $levels; do
-  echo "ci: start $level-function"
-  started[$level]=$SECONDS
-  signoff run signoff/$level.toml --only $function_checks -j "$signoff_cores" \
-    --out build/signoff/$level-ci > "$logs/$level-function.log" 2>&1 &
-  pids[$level]=$!
+  launch $level-function signoff run signoff/$level.toml --only $function_checks -j "$signoff_cores" --out build/signoff/$level-ci
 done
 
-# Synthesize the top in the background, since it takes longest
-echo "ci: start seg_top-synth"
-top_start=$SECONDS
-make --no-print-directory -f flow/flow.mk seg_top-synth > "$logs/seg_top-synth.log" 2>&1 &
-top_synth=$!
+# Synthesize the top meanwhile, since it takes longest
+launch seg_top-synth make --no-print-directory -f flow/flow.mk seg_top-synth
 
 # Place the bank through global placement and check its floorplan
-step seg_bank-flow make --no-print-directory -f flow/flow.mk ci-bank
-step seg_edit-synth make --no-print-directory -f flow/flow.mk seg_edit-synth
-wait $top_synth
-record seg_top-synth $? $((SECONDS - top_start))
+launch seg_bank-flow make --no-print-directory -f flow/flow.mk ci-bank
+collect seg_bank-flow
+early seg_bank build/seg_bank/global_place.odb
 
-# Hold each level's constraints to its limits before routing
-early_database() {
-  case $1 in
-    seg_bank) echo build/seg_bank/global_place.odb ;;
-    *) echo build/$1/synth.v ;;
-  esac
-}
-for level in $levels; do
-  database=$(early_database $level)
-  if [ -f "$database" ]; then
-    step $level-early signoff run signoff/$level.toml --early "$database" -j "$NUM_THREADS" --out build/signoff/$level-early-ci
-  else
-    echo "ci: no $database for the early run" > "$logs/$level-early.log"
-    record $level-early 1 0
-  fi
+# Hold the other levels' constraints to their limits on their netlists
+launch seg_edit-synth make --no-print-directory -f flow/flow.mk seg_edit-synth
+collect seg_edit-synth
+early seg_edit build/seg_edit/synth.v
+collect seg_top-synth
+early seg_top build/seg_top/synth.v
+
+for name in seg_bank-early seg_edit-early seg_top-early; do
+  collect $name
 done
-
-# Collect the function checks
 for level in $levels; do
-  wait "${pids[$level]}"
-  record $level-function $? $((SECONDS - started[$level]))
+  collect $level-function
 done
 
 echo "ci: $passed passed, $failed failed"
