@@ -139,7 +139,8 @@ if { [dict exists $flops_by_clock clk] } {
 }
 
 # Order a strip of flops from the south edge up its west half and back down its east half
-# Each half is walked in square bands with alternating direction, so consecutive flops stay close.
+# Each half is walked in horizontal bands of alternating direction. A band height of
+# sqrt(3 * area / flops) balances the runs across the bands against the steps within them.
 proc order_strip { flops } {
   set placed {}
   foreach inst $flops {
@@ -156,7 +157,9 @@ proc order_strip { flops } {
     }
     set x_min [lindex $side 0 1]
     set x_max [lindex $side end 1]
-    set band [expr { max($x_max - $x_min, 2000) }]
+    set heights [lsort -integer [lmap item $side { lindex $item 2 }]]
+    set area [expr { double(max($x_max - $x_min, 1)) * max([lindex $heights end] - [lindex $heights 0], 1) }]
+    set band [expr { max(int(sqrt(3.0 * $area / [llength $side])), 270) }]
     set keyed {}
     foreach item $side {
       lassign $item inst x y
@@ -246,9 +249,21 @@ proc output_net { inst } {
   return $net
 }
 
+# Follow a port net through the port buffer that placement put next to the pin
+proc port_side_net { net } {
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    set buffered [[output_iterm [[lindex $loads 0] getInst]] getNet]
+    if { $buffered != "NULL" } {
+      return $buffered
+    }
+  }
+  return $net
+}
+
 # Connect each chain's scan inputs from its port through the flops
 dict for { chain order } $chain_flops {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [port_side_net [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
@@ -264,6 +279,7 @@ dict for { chain order } $chain_flops {
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
 set new_cells 0
+set orphans {}
 dict for { chain order } $chain_flops {
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set master [expr { [llength $order] % 2 ? $inverter_master : $buffer_master }]
@@ -277,8 +293,12 @@ dict for { chain order } $chain_flops {
     && [[$driver getMaster] getWidth] >= [$master getWidth] }]
   if { $driver != "NULL" && !$reuse } {
     [output_iterm $driver] disconnect
+    if { [string match TIE* [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+    }
   }
   if { $reuse } {
+    lappend orphans [[$driver findITerm A] getNet]
     [$driver findITerm A] disconnect
     $driver swapMaster $master
   } else {
@@ -294,38 +314,38 @@ dict for { chain order } $chain_flops {
   dict set chain_driver $chain $driver
 }
 
-# Remove tie cells and buffers left without loads
-set removed 1
-while { $removed } {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if { ![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]] } {
-      continue
-    }
-    set output [output_iterm $inst]
-    set net [$output getNet]
-    if { $net != "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-      continue
-    }
-    if { $net == "NULL" && ![string match TIE* [[$inst getMaster] getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set input [$iterm getNet]
-      if { $iterm != $output && $input != "NULL" && [$input getSigType] ni {POWER GROUND} } {
-        $iterm disconnect
-        if { [llength [$input getITerms]] + [llength [$input getBTerms]] == 0 } {
-          odb::dbNet_destroy $input
-        }
-      }
-    }
-    odb::dbInst_destroy $inst
-    if { $net != "NULL" } {
-      odb::dbNet_destroy $net
-    }
-    incr removed
+# Remove the tie cells and buffers that drove the scan outputs, once nothing else uses them
+set removed 0
+while { [llength $orphans] > 0 } {
+  set net [lindex $orphans 0]
+  set orphans [lrange $orphans 1 end]
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    continue
   }
+  set driver "NULL"
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $loads > 0 || $driver == "NULL" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if { [$iterm isInputSignal] && $input != "NULL" } {
+      $iterm disconnect
+      lappend orphans $input
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
 }
+puts "scan_stitch: $removed cells that drove the scan outputs removed"
 
 # Legalize the drivers that had to be added
 if { $new_cells > 0 } {
@@ -355,6 +375,10 @@ dict for { chain order } $chain_flops {
       break
     }
     set inst [driver_inst $net]
+    if { $inst != "NULL" && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
     if { $inst == "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [llength $traced] > $total } {
       set reached "a break at [$net getName]"
       break
@@ -376,6 +400,46 @@ if { $failures > 0 } {
   error "scan_stitch: $failures chain faults"
 }
 
+# Check that the partitions' chains reach the top's scan ports
+set partition_links 0
+if { $level == "seg_top" } {
+  for { set bit 0 } { $bit < $first_chain } { incr bit } {
+    set partition [expr { $bit < 32 ? "u_bank[expr { $bit / 8 }]" : "u_edit" }]
+    foreach port {scan_in scan_out} {
+      set net [[$block findBTerm "$port\[$bit\]"] getNet]
+      for { set depth 0 } { $depth < 16 } { incr depth } {
+        if { $port == "scan_in" } {
+          set next [port_side_net $net]
+        } else {
+          set driver [driver_inst $net]
+          set next [expr { $driver != "NULL" && [regexp {^BUF} [[$driver getMaster] getName]] \
+            ? [[$driver findITerm A] getNet] : $net }]
+        }
+        if { $next == $net } {
+          break
+        }
+        set net $next
+      }
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if { [$master isBlock] || ![regexp {^BUF} [$master getName]] } {
+          lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if { $pins != [list "$partition/$port\[[expr { $bit % 8 }]\]"] } {
+        puts "scan_stitch: $port\[$bit\] reaches {$pins}, not $partition"
+        incr failures
+      } else {
+        incr partition_links
+      }
+    }
+  }
+  if { $failures > 0 } {
+    error "scan_stitch: partition scan ports are miswired"
+  }
+}
+
 # Report the chains
 set dbu [$block getDbUnitsPerMicron]
 set report [open $build/scan_stitch.rpt w]
@@ -393,11 +457,23 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
   lappend lengths [llength $order]
   puts $report [format "%-6d %-8s %7d %11d %10.1f  %-40s %s" $chain [dict get $chain_clock $chain] \
     [llength $order] [dict get $chain_inversions $chain] [expr { double($wire) / $dbu }] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
+    [string map {\\ ""} [[lindex $order 0] getName]] [string map {\\ ""} [[lindex $order end] getName]]]
 }
 puts $report ""
 puts $report "scan flops $total, chains [llength $lengths], length [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 puts $report "lockup latches 0, every chain stays on one clock"
+dict for { chain order } $chain_flops {
+  set position 0
+  foreach inst $order {
+    if { [regexp {sync.*stage1} [$inst getName]] } {
+      puts $report "synchronizer first stage [$inst getName] on chain $chain at [expr { $position + 1 }] of [llength $order]"
+    }
+    incr position
+  }
+}
+if { $level == "seg_top" } {
+  puts $report "partition chains 0 to [expr { $first_chain - 1 }]: $partition_links scan ports reach u_bank0..3 and u_edit through buffers only"
+}
 close $report
 
 # List the chain order, one flop a line

@@ -11,6 +11,10 @@ import sys
 # clock gate still samples the old value of a neighbour on an ungated clock.
 CLOCK_TO_OUTPUT = 0.05
 
+# Every gate output is delayed by one inertial step, which swallows the zero-delay
+# glitches that otherwise multiply through the CRC trees and slow the simulation.
+GATE_DELAY = 0.001
+
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -97,7 +101,7 @@ def cell_model(name, text, start, end):
                 pins.append((direction, group_name))
                 function = attribute(group_text, "function")
                 if direction == "output" and function and not gated:
-                    body.append(f"  assign {group_name} = {expression(function)};")
+                    body.append(f"  assign #{GATE_DELAY} {group_name} = {expression(function)};")
         elif kind == "ff":
             true_name, false_name = [part.strip() for part in group_name.split(",")]
             next_state = expression(attribute(group_text, "next_state"))
@@ -115,7 +119,7 @@ def cell_model(name, text, start, end):
             raise ValueError(f"{name}: clock gate type {gated}")
         state.append("  reg enable_latch;")
         body += ["  always @* if (!CLK) enable_latch = ENA | SE;",
-                 "  assign GCLK = CLK & enable_latch;"]
+                 f"  assign #{GATE_DELAY} GCLK = CLK & enable_latch;"]
     lines = [f"module {name} ({', '.join(pin for _, pin in pins)});"]
     lines += [f"  {direction} {pin};" for direction, pin in pins]
     lines += state + body + ["endmodule", ""]
