@@ -23,7 +23,7 @@ axi_rst_n    in   AXI4-Lite reset, active low, asynchronous at the pin, sampled 
 ===========  ===  ==============================================================================
 
 Hold each reset low for at least three cycles of its own clock, and assert both at power-up.
-A reset acts within three cycles of its own clock after its pin falls.
+A reset acts within three cycles of its own clock after its pin falls, and the AXI4-Lite readies follow a core reset at the next rising edge of ``axi_clk``.
 From then on the ports behind it accept nothing until the reset has ended and, for the core, initialization is done.
 
 Ports of seg_top
