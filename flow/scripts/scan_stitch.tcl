@@ -2,7 +2,8 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/floorplan.tcl
-read_db $build/place.odb
+set placed_db $build/place.odb
+read_db $placed_db
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -443,7 +444,7 @@ if { $level == "seg_top" } {
 # Report the chains
 set dbu [$block getDbUnitsPerMicron]
 set report [open $build/scan_stitch.rpt w]
-puts $report "Scan chains of $level, stitched on [file tail $build]/place.odb"
+puts $report "Scan chains of $level, stitched on $placed_db"
 puts $report ""
 puts $report [format "%-6s %-8s %7s %11s %10s  %-40s %s" chain clock length inversions wire_um first last]
 set lengths {}

@@ -113,11 +113,13 @@ module scan_shift_tb;
       if (chain_length[chain] > longest) begin
         longest = chain_length[chain];
       end
-      $display("scan: %s chain %0d on scan_in[%0d], %0d flops, %0d inversions", level,
-               chain, chain_port[chain], chain_length[chain], chain_inversions[chain]);
+      $display("scan: %s chain %0d, scan_in[%0d] to scan_out[%0d], %0d flops, %0d inversions", level,
+               chain_port[chain], chain_port[chain], chain_port[chain], chain_length[chain],
+               chain_inversions[chain]);
     end
     $display("scan: shifting %0d bits through %0d chains, %0d cycles with scan_en and test_mode high",
              PATTERN_BITS, chain_count, longest + PATTERN_BITS);
+    $fflush();
 
     // Shift: sample scan_out and drive scan_in while the clock is low, flops capture at the rising edge
     for (int cycle = 0; cycle < longest + PATTERN_BITS; cycle++) begin
@@ -131,14 +133,15 @@ module scan_shift_tb;
           if (observed !== expected) begin
             if (mismatches[chain] < 3) begin
               $display("scan: chain %0d bit %0d at cycle %0d: scan_out %b, expected %b",
-                       chain, bit_index, cycle, observed, expected);
+                       chain_port[chain], bit_index, cycle, observed, expected);
             end
             mismatches[chain]++;
           end
           if (bit_index == PATTERN_BITS - 1) begin
             $display("scan: chain %0d length %0d: %0d bits checked, %0d mismatches, %s",
-                     chain, chain_length[chain], checked[chain], mismatches[chain],
+                     chain_port[chain], chain_length[chain], checked[chain], mismatches[chain],
                      mismatches[chain] == 0 ? "pass" : "FAIL");
+            $fflush();
           end
         end
         scan_in[chain_port[chain]] = cycle < PATTERN_BITS ? pattern[chain][cycle] : 1'b0;
@@ -147,6 +150,10 @@ module scan_shift_tb;
       clk = 1'b1;
       #(SHIFT_PERIOD / 2);
       clk = 1'b0;
+      if (cycle % 256 == 255) begin
+        $display("scan: %0d cycles shifted", cycle + 1);
+        $fflush();
+      end
     end
 
     // Verdict
