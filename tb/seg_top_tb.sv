@@ -557,7 +557,7 @@ module seg_top_tb;
     endtask
 
     task automatic axi_do_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb, output int resp);
-        bit address_done;
+      bit address_done;
       bit data_done;
       int waited;
       bit active_throughout;
@@ -631,7 +631,7 @@ module seg_top_tb;
     endtask
 
     task automatic axi_do_read(input logic [15:0] addr, output logic [31:0] data, output int resp);
-        int waited;
+      int waited;
       bit active_throughout;
       if (!axi_now)
         axi_step();
@@ -691,7 +691,7 @@ module seg_top_tb;
     endtask
 
     task automatic axi_submit(seg_access request);
-        request.now = axi_now;
+      request.now = axi_now;
       axi_now = 0;
       request.done = 0;
       axi_queue.push_back(request);
@@ -701,7 +701,7 @@ module seg_top_tb;
     endtask
 
     task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb, output int resp);
-        seg_access request;
+      seg_access request;
       request = new();
       request.write = 1;
       request.addr = addr;
@@ -712,7 +712,7 @@ module seg_top_tb;
     endtask
 
     task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output int resp);
-        seg_access request;
+      seg_access request;
       request = new();
       request.write = 0;
       request.addr = addr;
@@ -722,21 +722,21 @@ module seg_top_tb;
     endtask
 
     task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
-        int resp;
+      int resp;
       axi_write(addr, data, 4'hF, resp);
       if (resp != OKAY)
         fail($sformatf("write of %08x to %04x answered %0d", data, addr, resp));
     endtask
 
     task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
-        int resp;
+      int resp;
       axi_read(addr, data, resp);
       if (resp != OKAY)
         fail($sformatf("read of %04x answered %0d", addr, resp));
     endtask
 
     task automatic expect_reg(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask);
-        logic [31:0] data;
+      logic [31:0] data;
       reg_read(addr, data);
       if ((data & mask) !== (expected & mask))
         fail($sformatf("register %04x reads %08x, expected %08x (mask %08x)", addr, data, expected, mask));
@@ -757,7 +757,7 @@ module seg_top_tb;
 
     // Poll BUSY; the first read taken TABLE_BOUND cycles after the response must find it clear
     task automatic wait_table(input bit bounded, input longint response_cycle, input int limit);
-        logic [31:0] data;
+      logic [31:0] data;
       int polls;
       polls = 0;
       forever begin
@@ -779,7 +779,7 @@ module seg_top_tb;
     endtask
 
     task automatic table_write(input int table_number, input int index, input logic [127:0] value);
-        longint response_cycle;
+      longint response_cycle;
       window_set(index, value, table_number == TABLE_SEQUENCE ? 1 : (table_number == TABLE_TEMPLATE ? 4 : 2));
       reg_write(REG_TBL_CTRL, 32'h100 | 32'(table_number));
       response_cycle = axi_cycle;
@@ -787,7 +787,7 @@ module seg_top_tb;
     endtask
 
     task automatic table_read(input int table_number, input int index, output logic [127:0] value);
-        longint response_cycle;
+      longint response_cycle;
       logic [31:0] data;
       if (!window_known || window_index !== 32'(index)) begin
         reg_write(REG_TBL_INDEX, 32'(index));
@@ -805,12 +805,12 @@ module seg_top_tb;
     endtask
 
     task automatic set_template(input int d, input int version);
-        table_write(TABLE_TEMPLATE, d, template_value(d, version));
+      table_write(TABLE_TEMPLATE, d, template_value(d, version));
       model.template_set(d, template_value(d, version));
     endtask
 
     task automatic set_list(input int table_number, input int index, input logic [63:0] value);
-        table_write(table_number, index, {64'h0, value});
+      table_write(table_number, index, {64'h0, value});
       if (table_number == TABLE_A)
         model.list_a[index] = value;
       else
@@ -818,7 +818,7 @@ module seg_top_tb;
     endtask
 
     task automatic set_enables(input int dests[$], input bit value);
-        logic [31:0] words [8];
+      logic [31:0] words [8];
       bit touched [8];
       for (int w = 0; w < 8; w++) begin
         touched[w] = 0;
@@ -838,13 +838,13 @@ module seg_top_tb;
     endtask
 
     task automatic set_credit_limit(input int limit);
-        reg_write(REG_CREDIT_LIMIT, 32'(limit));
+      reg_write(REG_CREDIT_LIMIT, 32'(limit));
       credit_limit = limit;
     endtask
 
     // Reset both domains, as at power-up
     task automatic power_up();
-        rst_n = 0;
+      rst_n = 0;
       axi_rst_n = 0;
       adapter_reset = 1;
       repeat (20) @(negedge clk);
@@ -859,7 +859,7 @@ module seg_top_tb;
     endtask
 
     task automatic wait_active(input bit adapter_too);
-        int waited;
+      int waited;
       waited = 0;
       while (!eg_active || (adapter_too && !adapter_live)) begin
         @(posedge clk);
@@ -872,7 +872,7 @@ module seg_top_tb;
     endtask
 
     task automatic configure(input int dests[$], input int limit);
-        note($sformatf("configuring %0d destinations, credit limit %0d", dests.size(), limit));
+      note($sformatf("configuring %0d destinations, credit limit %0d", dests.size(), limit));
       set_credit_limit(limit);
       foreach (dests[i])
         set_template(dests[i], 0);
@@ -886,7 +886,7 @@ module seg_top_tb;
 
     // Wait until every expected copy has left and the egress is quiet
     task automatic drain(input int limit);
-        int waited;
+      int waited;
       waited = 0;
       while (beats.size() > 0 || current_beat != null) begin
         @(posedge clk);
@@ -909,7 +909,7 @@ module seg_top_tb;
     endtask
 
     task automatic check_counters(input int overflows);
-        logic [31:0] data;
+      logic [31:0] data;
       int polls;
       note("checking counters");
       expect_reg(REG_RX_PACKETS, 32'(model.rx_packets), 32'hFFFF_FFFF);
@@ -938,7 +938,7 @@ module seg_top_tb;
 
     // Read back every destination's sequence number
     task automatic check_sequences(input int dests[$]);
-        logic [127:0] value;
+      logic [127:0] value;
       foreach (dests[i]) begin
         table_read(TABLE_SEQUENCE, dests[i], value);
         if (value[31:0] !== model.sequence_next[dests[i]])
@@ -947,7 +947,7 @@ module seg_top_tb;
     endtask
 
     task automatic generate_traffic();
-        int length;
+      int length;
       bit [31:0] tag;
       while (generating) begin
         if (beats.size() < backlog) begin
@@ -967,7 +967,7 @@ module seg_top_tb;
     endtask
 
     task automatic measure(input int warmup, input int window, output real copy_pct, output real ingress_pct);
-        repeat (warmup) @(posedge clk);
+      repeat (warmup) @(posedge clk);
       window_beats = 0;
       window_cells = 0;
       measuring = 1;
@@ -979,7 +979,7 @@ module seg_top_tb;
 
     // Groups of two from a destination set, one descriptor each
     task automatic make_pair_groups(input int dests[$], input int count, input int first_group);
-        int pair [$];
+      int pair [$];
       groups.delete();
       for (int g = 0; g < count; g++) begin
         pair.delete();
@@ -993,7 +993,7 @@ module seg_top_tb;
     endtask
 
     task automatic run_sustained(input bit one_cell);
-        int dests [$];
+      int dests [$];
       real copy_pct;
       real ingress_pct;
       pick_dests(8, dests);
@@ -1025,7 +1025,7 @@ module seg_top_tb;
 
     // Register behaviour with the block idle
     task automatic register_checks();
-        logic [31:0] data;
+      logic [31:0] data;
       int resp;
       int write_resp;
       int read_resp;
@@ -1102,7 +1102,7 @@ module seg_top_tb;
 
     // Ingress stops while INGRESS_ENABLE is 0
     task automatic ingress_enable_check(input int dest);
-        longint taken;
+      longint taken;
       reg_write(REG_CONTROL, 32'h0);
       expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF);
       taken = beats_taken;
@@ -1114,7 +1114,7 @@ module seg_top_tb;
     endtask
 
     task automatic run_unicast_mix();
-        int dests [$];
+      int dests [$];
       int list [$];
       int off;
       int length;
@@ -1236,12 +1236,14 @@ module seg_top_tb;
     endtask
 
     task automatic run_dr1_hazard();
-        int dests [$];
+      int dests [$];
       int list [$];
       int unicast;
-      pick_dests(16, dests);
+      int off;
+      pick_dests(17, dests);
       unicast = dests.pop_back();
-      configure({dests, unicast}, 16);
+      off = dests.pop_back();
+      configure({dests, unicast}, 4);
       list = dests[0:5];
       set_list(TABLE_A, 1, descriptor(list, 9'h100 | 1, 0));
       list = dests[6:11];
@@ -1253,13 +1255,53 @@ module seg_top_tb;
       start_credits({dests, unicast});
       repeat (300) @(negedge clk);
       note("15-destination packets with 2-cell unicast packets written behind them");
-      for (int n = 0; n < 36; n++) begin
-        void'(send_packet(32'h8000_0001, 64 * $urandom_range(1, 4)));
-        repeat ($urandom_range(0, 24)) @(negedge clk);
+      for (int n = 0; n < 24; n++) begin
+        while (model.outstanding() > 0 || beats.size() > 0 || current_beat != null)
+          @(negedge clk);
+        // Fill three banks with a packet to a disabled destination, so the unicast packet's first cell
+        // lands in the bank that fifteen copies of the multicast cell are reading
+        void'(send_packet(32'h8000_0001, $urandom_range(1, 64)));
+        void'(send_packet(32'(off), 192));
+        repeat (2 * n) @(negedge clk);
         void'(send_packet(32'(unicast), 128));
-        repeat ($urandom_range(10, 50)) @(negedge clk);
-        if (n % 12 == 11)
-          note($sformatf("%0d pairs sent", n + 1));
+      end
+
+      // Hold the fifteen copies until their credits come back one per destination in turn,
+      // so the bank is read in fifteen consecutive cycles while the unicast cell is written to it
+      note("fifteen reads of one bank released together, unicast cells written meanwhile");
+      for (int n = 0; n < 24; n++) begin
+        while (model.outstanding() > 0 || beats.size() > 0 || current_beat != null)
+          @(negedge clk);
+        repeat (20) @(negedge clk);
+        foreach (dests[i])
+          hold[dests[i]] = 1;
+        for (int k = 0; k < credit_limit; k++)
+          void'(send_packet(32'h8000_0001, 64));
+        while (beats.size() > 0 || current_beat != null || model.outstanding() > 0)
+          @(negedge clk);
+        repeat (30) @(negedge clk);
+        void'(send_packet(32'h8000_0001, $urandom_range(1, 64)));
+        void'(send_packet(32'(off), 192));
+        repeat (40) @(negedge clk);
+        fork
+          begin
+            repeat (n) @(negedge clk);
+            void'(send_packet(32'(unicast), 128));
+          end
+          begin
+            repeat (12) @(negedge clk);
+            for (int k = 0; k < credit_limit; k++)
+              foreach (dests[i])
+                if (held[dests[i]] > 0) begin
+                  held[dests[i]]--;
+                  schedule_credit(dests[i], cycle);
+                end
+            foreach (dests[i])
+              release_held(dests[i]);
+          end
+        join
+        if (n % 8 == 7)
+          note($sformatf("%0d releases done", n + 1));
       end
       drain(20000);
       check_counters(0);
@@ -1267,7 +1309,7 @@ module seg_top_tb;
     endtask
 
     task automatic run_dr2_leak();
-        int dests [$];
+      int dests [$];
       int list [$];
       int dead;
       int partner;
@@ -1349,7 +1391,7 @@ module seg_top_tb;
 
     // Assert rst_n at a chosen offset from an AXI read being taken
     task automatic core_reset_during_access(input int offset, inout int slverr_count, input int dests[$], input int limit);
-        int resp;
+      int resp;
       logic [31:0] data;
       int control_resp;
       logic [31:0] control;
@@ -1438,7 +1480,7 @@ module seg_top_tb;
     endtask
 
     task automatic run_core_reset();
-        int dests [$];
+      int dests [$];
       int slverr_count;
       pick_dests(8, dests);
       configure(dests, 16);
@@ -1479,7 +1521,7 @@ module seg_top_tb;
     endtask
 
     task automatic check_configuration(input int dests[$], input int limit);
-        logic [127:0] value;
+      logic [127:0] value;
       logic [31:0] words [8];
       for (int w = 0; w < 8; w++)
         for (int i = 0; i < 32; i++)
@@ -1498,7 +1540,7 @@ module seg_top_tb;
     endtask
 
     task automatic run_axi_reset();
-        int dests [$];
+      int dests [$];
       int d;
       int resp;
       logic [31:0] data;
@@ -1592,7 +1634,7 @@ module seg_top_tb;
 
     // Wait until no packet may still take either copy list
     task automatic wait_resolved();
-        int waited;
+      int waited;
       bit open;
       waited = 0;
       forever begin
@@ -1612,7 +1654,7 @@ module seg_top_tb;
     endtask
 
     task automatic run_table_writes();
-        int dests [$];
+      int dests [$];
       int list [$];
       int versions [256];
       int d;
@@ -1684,7 +1726,7 @@ module seg_top_tb;
     endtask
 
     task automatic run_hot_bank();
-        int dests [$];
+      int dests [$];
       int list [$];
       pick_dests(8, dests);
       configure(dests, 8);
@@ -1731,7 +1773,7 @@ module seg_top_tb;
 
     // Neighbours in one sequence-number word with interleaved writes
     task automatic run_seq_bypass();
-        int dests [$];
+      int dests [$];
       int list [$];
       int d;
       logic [31:0] written;
