@@ -196,7 +196,6 @@ module seg_sched
   logic created;
   logic end_seen;
   logic expand_disabled;
-  logic issue_normal;
   logic [7:0] issue_dest;
   logic [CREDIT_WIDTH-1:0] issue_count;
   logic issue_to_return;
@@ -230,7 +229,6 @@ module seg_sched
     .en_valid        (en_wr_valid),
     .en_word         (en_wr_word),
     .en_data         (en_wr_data),
-    .issue_normal    (issue_normal),
     .issue_dest      (issue_dest),
     .issue_count     (issue_count),
     .issue_to_return (issue_to_return),
@@ -267,9 +265,9 @@ module seg_sched
     .cr_valid        (cr_valid),
     .cr_dest         (cr_dest),
     .credit_limit    (credit_limit),
-    .issue_valid     (issue_normal),
-    .issue_dest      (issue_dest),
-    .issue_count     (issue_count),
+    .writeback_valid (finished),
+    .writeback_dest  (issue_dest),
+    .writeback_count (issue_count),
     .issue_to_return (issue_to_return),
     .return_in_context (return_in_context),
     .return_context_count (return_context_count),

@@ -27,7 +27,7 @@ module seg_sched_context
   input  logic [31:0] en_data,
 
   // Credits
-  output logic issue_normal,
+  output logic finished,
   output logic [7:0] issue_dest,
   output logic [CREDIT_WIDTH-1:0] issue_count,
   output logic issue_to_return,
@@ -39,7 +39,6 @@ module seg_sched_context
   input  logic [CREDIT_WIDTH-1:0] read_count,
 
   // Finished copies
-  output logic finished,
   output logic [3:0] finished_slot,
   output logic abandoned,
 
@@ -74,7 +73,6 @@ module seg_sched_context
   logic [7:0] remaining [N];
   logic [1:0] phase [N];
   logic [1:0] bank [N];
-  logic [N-1:0] first;
   logic [6:0] last_bytes [N];
   logic [7:0] current_block [N];
   logic [N-1:0] current_ok;
@@ -85,7 +83,7 @@ module seg_sched_context
   logic [N-1:0] sent;
   logic [CREDIT_WIDTH-1:0] credit [N];
   logic [N-1:0] wait_on [N];
-  logic [N-1:0] same [N];
+  logic [N-1:0] head;
   logic [N-1:0] eligible;
 
   // Free context, chosen a cycle ahead
@@ -122,7 +120,6 @@ module seg_sched_context
   logic [N-1:0] last;
   logic grant_abandon;
   logic grant_sent;
-  logic grant_first;
   logic grant_last;
   logic [1:0] grant_bank;
   logic [7:0] grant_block;
@@ -140,7 +137,6 @@ module seg_sched_context
   always_comb begin
     grant_abandon = 1'b0;
     grant_sent = 1'b0;
-    grant_first = 1'b0;
     grant_last = 1'b0;
     grant_bank = '0;
     grant_block = '0;
@@ -151,7 +147,6 @@ module seg_sched_context
       if (grant[c]) begin
         grant_abandon = grant_abandon | abandon[c];
         grant_sent = grant_sent | sent[c];
-        grant_first = grant_first | first[c];
         grant_last = grant_last | last[c];
         grant_bank = grant_bank | bank[c];
         grant_block = grant_block | current_block[c];
@@ -161,6 +156,8 @@ module seg_sched_context
       end
     end
   end
+
+  logic issue_normal;
 
   assign finish = grant & (abandon | last);
   assign issue_normal = granted && !grant_abandon;
@@ -185,7 +182,7 @@ module seg_sched_context
       rd_valid <= issue_normal ? 4'(1) << grant_bank : 4'd0;
       hq_valid <= issue_normal || (abandoned && grant_sent);
       hq_skip <= abandoned && grant_sent;
-      hq_first <= issue_normal && grant_first;
+      hq_first <= issue_normal && !grant_sent;
       hq_last <= issue_normal && grant_last;
       hq_bytes <= issue_normal ? grant_bytes : 7'd0;
       if (granted) begin
@@ -217,23 +214,22 @@ module seg_sched_context
       create[c] = created && free_index == 4'(c);
       match_dest[c] = valid[c] && dest[c] == cand_dest;
       match_new[c] = match_dest[c] && !finish[c];
-      match_return[c] = valid[c] && dest[c] == return_dest;
-      issue_hit[c] = issue_normal && (grant[c] || (grant & same[c]) != '0);
+      match_return[c] = valid[c] && head[c] && dest[c] == return_dest;
+      issue_hit[c] = issue_normal && grant[c];
     end
   end
 
   assign issue_to_return = issue_normal && (grant & match_return) != '0;
   assign return_in_context = match_return != '0;
 
-  // Track each destination's credits in its contexts
-  // A new copy copies the count of a context with its destination, because the
-  // counter array does not yet hold this cycle's issue.
+  // Track each destination's credits in its head context
+  // Only the oldest context of a destination counts. The next one takes the
+  // count when the head finishes, and a new copy with no context reads the array.
   logic [CREDIT_WIDTH-1:0] credit_next [N];
-  logic [CREDIT_WIDTH-1:0] credit_same;
   logic [CREDIT_WIDTH-1:0] credit_new;
+  logic issue_count_zero;
 
   always_comb begin
-    credit_same = '0;
     for (int c = 0; c < N; c++) begin
       credit_next[c] = credit[c];
       if (return_accept && match_return[c] && !issue_hit[c]) begin
@@ -241,9 +237,6 @@ module seg_sched_context
       end
       else if (issue_hit[c] && !(return_accept && match_return[c])) begin
         credit_next[c] = credit[c] - 1'b1;
-      end
-      if (match_dest[c]) begin
-        credit_same = credit_same | credit_next[c];
       end
     end
     issue_count = '0;
@@ -253,11 +246,11 @@ module seg_sched_context
         issue_count = issue_count | credit_next[c];
       end
       if (match_return[c]) begin
-        return_context_count = return_context_count | credit_next[c];
+        return_context_count = return_context_count | credit[c];
       end
     end
     if (match_dest != '0) begin
-      credit_new = credit_same;
+      credit_new = issue_count;
     end
     else if (return_accept && return_dest == cand_dest) begin
       credit_new = read_count + 1'b1;
@@ -266,6 +259,8 @@ module seg_sched_context
       credit_new = read_count;
     end
   end
+
+  assign issue_count_zero = issue_count == '0;
 
   // Disable active copies on a DEST_ENABLE write
   logic [N-1:0] disable_hit;
@@ -309,12 +304,14 @@ module seg_sched_context
   logic [N-1:0] answer;
   logic [N-1:0] eligible_next;
   logic [N-1:0] wait_next [N];
+  logic [N-1:0] handoff;
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
       answer[c] = lrsp_valid && lrsp_tag == 4'(c);
       valid_next[c] = (valid[c] && !finish[c]) || create[c];
       wait_next[c] = create[c] ? match_new : wait_on[c] & ~finish;
+      handoff[c] = !head[c] && (wait_on[c] & ~finish) == '0;
     end
   end
 
@@ -326,7 +323,6 @@ module seg_sched_context
         remaining[c] <= cand_cells;
         phase[c] <= 2'd0;
         bank[c] <= cand_start;
-        first[c] <= 1'b1;
         last_bytes[c] <= cand_last_bytes;
         current_block[c] <= cand_head;
         current_ok[c] <= 1'b1;
@@ -337,7 +333,7 @@ module seg_sched_context
         credit[c] <= credit_new;
       end
       else begin
-        credit[c] <= credit_next[c];
+        credit[c] <= handoff[c] ? issue_count : credit_next[c];
         if (disable_hit[c]) begin
           abandon[c] <= 1'b1;
         end
@@ -353,7 +349,6 @@ module seg_sched_context
           remaining[c] <= remaining[c] - 8'd1;
           phase[c] <= phase[c] + 2'd1;
           bank[c] <= bank[c] + 2'd1;
-          first[c] <= 1'b0;
           sent[c] <= 1'b1;
         end
         if (grant[c] && !abandon[c] && phase[c] == 2'd3) begin
@@ -389,16 +384,11 @@ module seg_sched_context
     for (int c = 0; c < N; c++) begin
       if (rst) begin
         wait_on[c] <= '0;
-        same[c] <= '0;
+        head[c] <= 1'b1;
       end
       else begin
         wait_on[c] <= wait_next[c];
-        if (create[c]) begin
-          same[c] <= match_new;
-        end
-        else begin
-          same[c] <= (same[c] & ~finish) | (created && match_new[c] ? N'(1) << free_index : '0);
-        end
+        head[c] <= wait_next[c] == '0;
       end
     end
   end
@@ -421,7 +411,8 @@ module seg_sched_context
       end
       else begin
         eligible_next[c] = valid_next[c] && wait_next[c] == '0
-                           && (abandon_next[c] ? !link_wait_next[c] : credit_next[c] != '0 && current_ok_next[c]);
+                           && (abandon_next[c] ? !link_wait_next[c] : current_ok_next[c]
+                               && (handoff[c] ? !issue_count_zero : credit_next[c] != '0));
       end
     end
   end

@@ -11,9 +11,9 @@ module seg_sched_credit
   input  logic [7:0] cr_dest,
   input  logic [CREDIT_WIDTH-1:0] credit_limit,
 
-  input  logic issue_valid,
-  input  logic [7:0] issue_dest,
-  input  logic [CREDIT_WIDTH-1:0] issue_count,
+  input  logic writeback_valid,
+  input  logic [7:0] writeback_dest,
+  input  logic [CREDIT_WIDTH-1:0] writeback_count,
   input  logic issue_to_return,
   input  logic return_in_context,
   input  logic [CREDIT_WIDTH-1:0] return_context_count,
@@ -27,10 +27,62 @@ module seg_sched_credit
   output logic credit_overflow
 );
 
-  logic [CREDIT_WIDTH-1:0] credit [DESTINATIONS];
-  logic return_valid;
+  // A counter is only current while its destination has no copy context. The
+  // head context of a destination holds the count and writes it back when it
+  // finishes, so the array takes at most one write-back and one return a cycle.
+  logic [DESTINATIONS-1:0][CREDIT_WIDTH-1:0] credit;
+  logic [DESTINATIONS-1:0] loaded;
 
-  // Register the return once more before the counters
+  // Decode the three addresses
+  logic [DESTINATIONS-1:0] writeback_select;
+  logic [DESTINATIONS-1:0] return_select;
+  logic [DESTINATIONS-1:0] early_select;
+  logic [DESTINATIONS-1:0] read_select;
+
+  function automatic logic [DESTINATIONS-1:0] decode(input logic [7:0] dest);
+    logic [15:0] high;
+    logic [15:0] low;
+    logic [DESTINATIONS-1:0] select;
+    high = 16'd1 << dest[7:4];
+    low = 16'd1 << dest[3:0];
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      select[d] = high[d / 16] & low[d % 16];
+    end
+    return select;
+  endfunction
+
+  assign writeback_select = decode(writeback_dest);
+  assign return_select = decode(return_dest);
+  assign early_select = decode(cr_dest);
+  assign read_select = decode(read_dest);
+
+  // Read the counter of a new copy and the counter of the next return
+  logic [CREDIT_WIDTH-1:0] early_count;
+  logic [DESTINATIONS-1:0] read_gate;
+  logic [DESTINATIONS-1:0] early_gate;
+
+  assign read_gate = read_select & loaded;
+  assign early_gate = early_select & loaded;
+
+  always_comb begin
+    read_count = '0;
+    early_count = '0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (read_gate[d]) begin
+        read_count = read_count | credit[d];
+      end
+      if (early_gate[d]) begin
+        early_count = early_count | credit[d];
+      end
+    end
+  end
+
+  // Register the return once more, with its counter read a cycle ahead
+  // The read bypasses this cycle's writes, which land on the same edge.
+  logic return_valid;
+  logic [CREDIT_WIDTH-1:0] stored_count;
+  logic return_write;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       return_valid <= 1'b0;
@@ -42,11 +94,24 @@ module seg_sched_credit
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (writeback_valid && writeback_dest == cr_dest) begin
+      stored_count <= writeback_count;
+    end
+    else if (return_write && return_dest == cr_dest) begin
+      stored_count <= stored_count + 1'b1;
+    end
+    else begin
+      stored_count <= early_count;
+    end
+  end
+
   // Accept a return unless it leaves the counter above the limit
   logic [CREDIT_WIDTH-1:0] return_count;
 
-  assign return_count = credit[return_dest];
+  assign return_count = return_in_context ? return_context_count : stored_count;
   assign return_accept = return_valid && (issue_to_return ? return_count <= credit_limit : return_count < credit_limit);
+  assign return_write = return_accept && !return_in_context;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,27 +122,33 @@ module seg_sched_credit
     end
   end
 
-  // Write back the counts of the contexts, or count a return to an idle destination
-  // Every context of a destination holds its count, so the array needs no adder per counter.
-  logic [CREDIT_WIDTH-1:0] return_count_next;
-
-  assign return_count_next = return_in_context ? return_context_count : return_count + 1'b1;
-
+  // Write back a finished destination, or count a return to an idle one
+  // The two never address the same counter, because a return to a destination
+  // with a context goes to the context.
   always_ff @(posedge clk) begin
     for (int d = 0; d < DESTINATIONS; d++) begin
-      if (rst) begin
-        credit[d] <= '0;
+      if (writeback_valid && writeback_select[d]) begin
+        credit[d] <= writeback_count;
       end
-      else if (issue_valid && issue_dest == 8'(d)) begin
-        credit[d] <= issue_count;
-      end
-      else if (return_accept && return_dest == 8'(d)) begin
-        credit[d] <= return_count_next;
+      else if (return_write && return_select[d]) begin
+        credit[d] <= stored_count + 1'b1;
       end
     end
   end
 
-  // Read a counter for a new copy
-  assign read_count = credit[read_dest];
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      if (rst) begin
+        loaded[d] <= 1'b0;
+      end
+      else if ((writeback_valid && writeback_select[d]) || (return_write && return_select[d])) begin
+        loaded[d] <= 1'b1;
+      end
+    end
+  end
+
+  // Check that the two writes never meet
+  separate_writes: assert property (@(posedge clk) disable iff (rst)
+    !(writeback_valid && return_write && writeback_dest == return_dest));
 
 endmodule

@@ -61,14 +61,12 @@ module seg_sched_expand
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      order[write_pointer[3:0]] <= '{slot: push_slot, multicast: push_multicast, drop: push_drop, dest: push_dest};
+      order[write_pointer[3:0]] <= {push_slot, push_multicast, push_drop, push_dest};
     end
   end
 
   // Lookup pipeline, aligned with the edit's four cycles and the response register
   typedef struct packed {
-    logic valid;
-    logic request;
     logic first;
     logic multicast;
     logic drop;
@@ -78,9 +76,12 @@ module seg_sched_expand
     logic [7:0] dest;
   } stage_t;
 
-  stage_t stage [STAGES];
+  stage_t [STAGES-1:0] stage;
+  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_request;
   stage_t issue_entry;
   logic issue;
+  logic issue_request;
   logic squash;
 
   logic continue_valid;
@@ -110,7 +111,7 @@ module seg_sched_expand
   always_comb begin
     flight_count = '0;
     for (int s = 0; s < STAGES; s++) begin
-      flight_count = flight_count + 4'(stage[s].valid);
+      flight_count = flight_count + 4'(stage_valid[s]);
     end
   end
 
@@ -125,20 +126,19 @@ module seg_sched_expand
 
   always_comb begin
     issue = 1'b0;
+    issue_request = 1'b0;
     issue_entry = '0;
     if (!squash && room) begin
       if (continue_valid) begin
         issue = 1'b1;
-        issue_entry.valid = 1'b1;
-        issue_entry.request = 1'b1;
+        issue_request = 1'b1;
         issue_entry.multicast = 1'b1;
         issue_entry.slot = continue_slot;
         issue_entry.count = continue_count;
       end
       else if (packet_ready) begin
         issue = 1'b1;
-        issue_entry.valid = 1'b1;
-        issue_entry.request = next_packet.multicast && !next_packet.drop;
+        issue_request = next_packet.multicast && !next_packet.drop;
         issue_entry.first = 1'b1;
         issue_entry.multicast = next_packet.multicast;
         issue_entry.drop = next_packet.drop;
@@ -156,8 +156,8 @@ module seg_sched_expand
       cl_req_index <= '0;
     end
     else begin
-      cl_req_valid <= issue && issue_entry.request;
-      if (issue && issue_entry.request) begin
+      cl_req_valid <= issue && issue_request;
+      if (issue && issue_request) begin
         cl_req_index <= continue_valid ? continue_index : {1'b0, next_packet.dest};
       end
     end
@@ -165,12 +165,14 @@ module seg_sched_expand
 
   // Decode the descriptor at the end of the pipeline
   stage_t done;
+  logic done_valid;
   logic [DESC_DESTS-1:0] done_mask;
   logic [DESC_DESTS*8-1:0] done_dests;
   logic done_end;
   logic done_continue;
 
   assign done = stage[STAGES-1];
+  assign done_valid = stage_valid[STAGES-1];
 
   always_comb begin
     done_mask = '0;
@@ -191,30 +193,26 @@ module seg_sched_expand
     end
   end
 
-  assign squash = done.valid && done_continue;
+  assign squash = done_valid && done_continue;
 
   // Advance the pipeline; a continuation cancels the later packets' lookups
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < STAGES; s++) begin
-        stage[s] <= '0;
-      end
+      stage <= '0;
+      stage_valid <= '0;
+      stage_request <= '0;
     end
     else begin
-      stage[0] <= issue ? issue_entry : '0;
-      for (int s = 1; s < STAGES; s++) begin
-        stage[s] <= stage[s-1];
-        if (squash) begin
-          stage[s].valid <= 1'b0;
-        end
-      end
+      stage <= {stage[STAGES-2:0], issue ? issue_entry : stage_t'(0)};
+      stage_valid <= {stage_valid[STAGES-2:0] & ~{(STAGES-1){squash}}, issue};
+      stage_request <= {stage_request[STAGES-2:0], issue && issue_request};
     end
   end
 
   // Move the queue pointers
   logic [4:0] commit_next;
 
-  assign commit_next = (done.valid && done.first) ? done.position + 5'd1 : commit_pointer;
+  assign commit_next = (done_valid && done.first) ? done.position + 5'd1 : commit_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,7 +247,7 @@ module seg_sched_expand
       else if (issue) begin
         continue_valid <= 1'b0;
       end
-      list_error <= done.valid && done.multicast && !done.drop && !response_data[DESC_LAST_BIT]
+      list_error <= done_valid && done.multicast && !done.drop && !response_data[DESC_LAST_BIT]
                     && done.count == 7'(MAX_DESCRIPTORS);
     end
     if (squash) begin
@@ -263,7 +261,7 @@ module seg_sched_expand
   always_comb begin
     lookup_idle = !continue_valid;
     for (int s = 0; s < STAGES; s++) begin
-      if (stage[s].request) begin
+      if (stage_request[s]) begin
         lookup_idle = 1'b0;
       end
     end
@@ -283,11 +281,11 @@ module seg_sched_expand
   logic buffer_pop;
   logic buffer_push;
 
-  assign buffer_push = done.valid;
+  assign buffer_push = done_valid;
 
   always_ff @(posedge clk) begin
     if (buffer_push) begin
-      buffer[buffer_write] <= '{slot: done.slot, mask: done_mask, dests: done_dests, last: done_end};
+      buffer[buffer_write] <= {done.slot, done_mask, done_dests, done_end};
     end
   end
 
@@ -311,6 +309,7 @@ module seg_sched_expand
   // Split the current descriptor into candidates
   logic desc_valid;
   entry_t desc;
+  logic [DESC_DESTS*8-1:0] desc_dests;
   logic [DESC_DESTS-1:0] desc_pick;
   logic [DESC_DESTS-1:0] desc_rest;
   logic [7:0] desc_dest;
@@ -318,6 +317,7 @@ module seg_sched_expand
   logic desc_done;
 
   assign field_slot = desc.slot;
+  assign desc_dests = desc.dests;
   assign cand_free = !cand_valid || cand_take;
   assign desc_pick = desc.mask & ~(desc.mask - 1'b1);
   assign desc_rest = desc.mask & ~desc_pick;
@@ -328,7 +328,7 @@ module seg_sched_expand
     desc_dest = '0;
     for (int j = 0; j < DESC_DESTS; j++) begin
       if (desc_pick[j]) begin
-        desc_dest = desc_dest | desc.dests[8*j +: 8];
+        desc_dest = desc_dest | desc_dests[8*j +: 8];
       end
     end
   end
@@ -378,6 +378,6 @@ module seg_sched_expand
 
   // Check the edit's answer timing
   response_aligned: assert property (@(posedge clk) disable iff (rst)
-    response_valid == done.request);
+    response_valid == stage_request[STAGES-1]);
 
 endmodule
