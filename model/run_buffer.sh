@@ -26,14 +26,14 @@ if [ "$status" -ne 0 ] || ! grep -q "No error found" "$out/buffer.log"; then
 fi
 echo "run_buffer: buffer model passes"
 
-# Hand over on the last cell's wr_done alone, which must give a stale read
+# Hand over on the last cell's wr_done alone, which must give a stale read; one thread keeps the search order, and so the errors found, the same on every run
 echo "run_buffer: checking without the all-bank hand-over rule"
 sed 's/^  HANDOVER_ALL_BANKS : true;/  HANDOVER_ALL_BANKS : false;/' model/buffer.m > "$out/buffer_last_bank.m"
 if ! grep -q "^  HANDOVER_ALL_BANKS : false;" "$out/buffer_last_bank.m"; then
   echo "run_buffer: FAIL, hand-over switch not found in model/buffer.m" >&2
   exit 1
 fi
-rumur --threads 4 --max-errors 100 "$out/buffer_last_bank.m" -o "$out/buffer_last_bank.c"
+rumur --threads 1 --max-errors 1000 "$out/buffer_last_bank.m" -o "$out/buffer_last_bank.c"
 cc -O2 -mcx16 -o "$out/buffer_last_bank" "$out/buffer_last_bank.c" -lpthread
 timeout 300 "$out/buffer_last_bank" > "$out/buffer_last_bank.log" 2>&1 || true
 if ! grep -q "stale read" "$out/buffer_last_bank.log"; then
