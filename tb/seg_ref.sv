@@ -153,6 +153,12 @@ package seg_ref;
     int tx_cells;
     int list_errors;
 
+    // Changes seen while a table write was pending
+    int took_old_list;
+    int took_new_list;
+    int template_switches;
+    int sequence_switches;
+
     // Cells seen per destination, for progress
     int cells_seen [256];
     int errors;
@@ -165,6 +171,10 @@ package seg_ref;
       first_error = "";
       verbose = 0;
       list_event = 0;
+      took_old_list = 0;
+      took_new_list = 0;
+      template_switches = 0;
+      sequence_switches = 0;
       foreach (template_entry[d]) begin
         template_entry[d] = '0;
         template_next[d] = '0;
@@ -389,6 +399,10 @@ package seg_ref;
       end
       packet.resolved = version;
       other = 1 - version;
+      if (version == 0)
+        took_old_list++;
+      else
+        took_new_list++;
       if (version == 0) begin
         if (event_first_new.exists(packet.list_event) && event_first_new[packet.list_event] < packet.id)
           error($sformatf("packet %0d took the old copy list after packet %0d took the new one", packet.id, event_first_new[packet.list_event]));
@@ -522,6 +536,7 @@ package seg_ref;
       new_field = (index == 0) ? template_next[d][47:24] : template_next[d][111:88];
       field = header[47:24];
       if (template_pending[d] && field == new_field && field != old_field) begin
+        template_switches++;
         template_entry[d] = template_next[d];
         template_pending[d] = 0;
       end
@@ -531,6 +546,7 @@ package seg_ref;
       // Sequence number
       old_seq = sequence_next[d][15:0];
       if (sequence_pending[d] && header[15:0] == sequence_written[d][15:0] && header[15:0] != old_seq) begin
+        sequence_switches++;
         sequence_next[d] = sequence_written[d] + 1;
         sequence_pending[d] = 0;
       end

@@ -1722,6 +1722,8 @@ module seg_top_tb;
       generating = 0;
       drain(10000);
       wait_resolved();
+      note($sformatf("changes seen in traffic: %0d packets on an old list, %0d on a new one, %0d template and %0d sequence-number switches",
+                     model.took_old_list, model.took_new_list, model.template_switches, model.sequence_switches));
       check_counters(0);
       check_sequences(dests);
     endtask
@@ -1812,6 +1814,7 @@ module seg_top_tb;
       end
       generating = 0;
       drain(10000);
+      note($sformatf("%0d sequence-number switches seen in traffic", model.sequence_switches));
       check_counters(0);
       check_sequences(dests);
     endtask
