@@ -231,10 +231,25 @@ module seg_regs
   logic [7:0]  tbl_index_reg;
   logic [127:0] tbl_data;
 
+  // Select the addressed DEST_ENABLE word and merge the written bytes into it
+  logic [31:0] dest_read;
+  logic [31:0] dest_merged;
+
+  always_comb begin
+    dest_read = 32'd0;
+    for (int w = 0; w < 8; w++) begin
+      if (dest_word == 3'(w)) begin
+        dest_read = dest_enable[32*w +: 32];
+      end
+    end
+  end
+
+  assign dest_merged = merge_bytes(dest_read, cmd_wdata, cmd_wstrb);
+
   always_comb begin
     read_data = 32'd0;
     if (is_dest_enable) begin
-      read_data = dest_enable[32*dest_word +: 32];
+      read_data = dest_read;
     end
     else if (is_counter) begin
       read_data = counter[counter_index];
@@ -287,11 +302,16 @@ module seg_regs
       if (write_ok && cmd_word == WORD_CREDIT_LIMIT && cmd_wstrb[0]) begin
         credit_limit <= cmd_wdata[5:0];
       end
+      // Write with constant word indices, which every reader of the RTL takes the same way
       if (write_ok && is_dest_enable) begin
-        dest_enable[32*dest_word +: 32] <= merge_bytes(dest_enable[32*dest_word +: 32], cmd_wdata, cmd_wstrb);
+        for (int w = 0; w < 8; w++) begin
+          if (dest_word == 3'(w)) begin
+            dest_enable[32*w +: 32] <= dest_merged;
+          end
+        end
         en_wr_valid <= 1'b1;
         en_wr_word <= dest_word;
-        en_wr_data <= merge_bytes(dest_enable[32*dest_word +: 32], cmd_wdata, cmd_wstrb);
+        en_wr_data <= dest_merged;
       end
     end
   end
