@@ -48,7 +48,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=cells64",
+      "+test=cells64", "+test=long_packets",
       "+test=unicast_mix",
       "+test=dr1_hazard",
       "+test=dr2_leak",

@@ -993,7 +993,8 @@ module seg_top_tb;
       end
     endtask
 
-    task automatic run_sustained(input bit one_cell);
+    // Packet sizes: 1 to 8 cells, one cell, or the longest packet of 144 cells
+    task automatic run_sustained(input int size_kind);
       int dests [$];
       real copy_pct;
       real ingress_pct;
@@ -1005,18 +1006,28 @@ module seg_top_tb;
       start_credits(dests);
       repeat (300) @(posedge clk);
       traffic_kind = 0;
-      min_cells = 1;
-      max_cells = one_cell ? 1 : 8;
+      min_cells = size_kind == 2 ? 144 : 1;
+      max_cells = size_kind == 0 ? 8 : (size_kind == 1 ? 1 : 144);
       backlog = 24;
       generating = 1;
-      note(one_cell ? "sustained traffic: 64-byte packets to groups of two" : "sustained traffic: 1 to 8 cells to groups of two");
+      case (size_kind)
+        0: note("sustained traffic: 1 to 8 cells to groups of two");
+        1: note("sustained traffic: 64-byte packets to groups of two");
+        default: note("sustained traffic: 9216-byte packets back to back to groups of two");
+      endcase
       fork
         generate_traffic();
       join_none
       measure(1500, 4000, copy_pct, ingress_pct);
       generating = 0;
-      $display("FIGURE copy_rate_pct %0.1f", copy_pct);
-      $display("FIGURE ingress_rate_pct %0.1f", ingress_pct);
+      if (size_kind == 2) begin
+        $display("FIGURE long_copy_rate_pct %0.1f", copy_pct);
+        $display("FIGURE long_ingress_rate_pct %0.1f", ingress_pct);
+      end
+      else begin
+        $display("FIGURE copy_rate_pct %0.1f", copy_pct);
+        $display("FIGURE ingress_rate_pct %0.1f", ingress_pct);
+      end
       if (copy_pct < 99.0 || ingress_pct < 99.0)
         fail($sformatf("rates below 99%%: copies %0.1f%%, beats %0.1f%%", copy_pct, ingress_pct));
       drain(20000);
@@ -1936,6 +1947,7 @@ module seg_top_tb;
     case (test_name)
       "workload": sw.run_sustained(0);
       "cells64": sw.run_sustained(1);
+      "long_packets": sw.run_sustained(2);
       "unicast_mix": sw.run_unicast_mix();
       "dr1_hazard": sw.run_dr1_hazard();
       "dr2_leak": sw.run_dr2_leak();
