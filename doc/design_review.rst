@@ -39,7 +39,7 @@ A run named here is a run of the top-level testbench (``+test=NAME``) unless it 
      - At write-buffer depth 1 the write-credit loop is slower than the ingress rate when two writes to one bank fall two cycles apart at a packet boundary.
      - medium
      - The write stream visits the banks in strict rotation across packets; a bank's credits count its input register as well as its buffer.
-     - ``scripts/depth_sweep.sh``: the sustained workload at depths 1 and 3; run ``workload`` at depth 2.
+     - ``scripts/depth_sweep.sh``: the sustained workload at depths 1, 2 and 3 (the design's value is 3).
    * - DR-6
      - A register write to the copy list in the issue-free cycle collides with an expansion lookup on the single port, giving a dropped write or a mixed descriptor.
      - high
@@ -79,7 +79,7 @@ A run named here is a run of the top-level testbench (``+test=NAME``) unless it 
      - Strict rotation with bank ``(b + i) mod 4`` confines a packet to 64 blocks, so back-to-back 9,216-byte packets to groups of two run at 82%.
      - high
      - The descriptor carries a 2-bit start bank and cell ``i`` goes to bank ``(s + i) mod 4``; one free queue serves every bank.
-     - Runs ``workload`` and ``unicast_mix`` (long packets); to be extended with a back-to-back 9,216-byte rate check.
+     - Run ``long_packets`` (9,216-byte packets back to back to groups of two, both rates at least 99%).
    * - R-14
      - A destination disabled after receiving part of a packet, then enabled again, receives the next packet with consecutive sequence numbers and no last flag in between, so two packets join undetected.
      - medium

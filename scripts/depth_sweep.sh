@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Sustained workload at write-buffer depths 1 and 3
+# Sustained workload at every allowed write-buffer depth
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 period_ns=0.94118
 failed=0
 
-for depth in 1 3; do
+for depth in 1 2 3; do
   work=build/depth_sweep/$depth
   echo "depth $depth: copying rtl/ to $work"
   rm -rf "$work"
