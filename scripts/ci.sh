@@ -10,8 +10,8 @@ levels="seg_top seg_bank seg_edit"
 logs=build/ci
 mkdir -p "$logs"
 
-# Mutants join these once the testbench passes
-function_checks=lock,design,bench
+# Mutants, since the testbench passes; coverage joins at RTL freeze
+function_checks=lock,design,bench,mutants
 
 passed=0
 failed=0
