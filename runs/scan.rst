@@ -23,7 +23,7 @@ No chain changes clock, so no lockup latch is needed.
 A falling-edge flop, or a flop clocked from logic, stops the script.
 
 The first stage of each reset synchronizer (``u_reset_ctrl/u_core_sync/stage1``, ``u_reset_ctrl/u_axi_sync/stage1``) is kept off both chain ends, because it samples a reset pin with no timing relation.
-Placement leaves them mid-chain in practice (chain 44 at 696 of 1,446 and chain 47 at 25 of 96 in the top trial below).
+Placement leaves them mid-chain in practice (chain 44 at 715 of 1,451 and chain 47 at 15 of 96).
 
 The RTL ties the scan outputs to 0. The script reconnects the cell that drove each ``scan_out`` to the chain's last flop and removes the tie cone behind it.
 Every ``SDFH`` has only a QN output, so each flop inverts. A chain of odd length ends in ``INVx2`` instead of ``BUFx2``, so ``scan_out`` repeats ``scan_in`` exactly after one cycle per flop.
@@ -37,23 +37,22 @@ Chains
 =========  ======  ========  =============  ==============  ============
 Level      Chains  Flops     Length         Chain wire, um  Stitch time
 =========  ======  ========  =============  ==============  ============
-seg_bank   0-7     3,360     420            574 to 1,001    11 s
-seg_edit   0-7     1,057     132 to 133     190 to 244      10 s
-seg_top    40-46   10,120    1,445 to 1,446 2,237 to 4,713  18 s
-seg_top    47      96        96             863
+seg_bank   0-7     3,932     491 to 492     650 to 891      12 s
+seg_edit   0-7     1,057     132 to 133     190 to 244      9 s
+seg_top    40-46   10,157    1,451          2,592 to 4,415  16 s
+seg_top    47      96        96             1,376
 =========  ======  ========  =============  ==============  ============
 
-The top row comes from the top's global placement, because its detailed placement was not yet written (see below).
 Chain wire is the Manhattan distance from pin to flop to flop to pin, measured between cell centres.
 
-The band height decided the order inside a strip. Square bands as wide as the half-strip gave long sideways runs, and bands sized to the flop density nearly halved the wire:
+The band height decided the order inside a strip. Square bands as wide as the half-strip gave long sideways runs, and bands sized to the flop density cut the wire by 39% (measured on an earlier bank placement with 3,360 flops):
 
-========================  ==============  ===============
-seg_bank ordering          Total wire, um  Longest chain
-========================  ==============  ===============
-Square bands               9,055           1,868
-sqrt(3 x area / flops)     5,517           1,001
-========================  ==============  ===============
+======================  ==============  =============
+seg_bank ordering       Total wire, um  Longest chain
+======================  ==============  =============
+Square bands            9,055           1,868
+sqrt(3 x area / flops)  5,517           1,001
+======================  ==============  =============
 
 Shift simulation
 ----------------
@@ -65,7 +64,7 @@ At the top, ``u_bank0`` to ``u_bank3`` and ``u_edit`` are black boxes made from 
 Each chain receives 512 bits: a walking one, a walking zero and a 16-bit LFSR stream.
 The testbench compares ``scan_out`` with the input delayed by the chain length from the report, inverted when the count of inversions is odd, and prints one line per chain::
 
-  scan: chain 44 length 1446: 512 bits checked, 0 mismatches, pass
+  scan: chain 44 length 1451: 512 bits checked, 0 mismatches, pass
   scan shift seg_top: PASS, 0 of 8 chains failed
 
 Flop outputs change 50 ps after the clock, so a flop behind a clock gate still captures the old value of its neighbour on the ungated clock.
@@ -74,9 +73,9 @@ Every gate has a 1 ps inertial delay, which keeps zero-delay glitches in the CRC
 ==========================  ======  =======  ======
 Run                         Cycles  Result   Time
 ==========================  ======  =======  ======
-seg_bank                    932     PASS     39 s
-seg_edit                    645     PASS     12 s
-seg_top (global placement)  1,958   PASS     184 s
+seg_bank                    1,004   PASS     42 s
+seg_edit                    645     PASS     10 s
+seg_top                     1,963   PASS     158 s
 ==========================  ======  =======  ======
 
 The check was run on bad inputs too, and each of them fails:
@@ -84,20 +83,16 @@ The check was run on bad inputs too, and each of them fails:
 ==========================================  ===========================================
 Bad input                                   Result
 ==========================================  ===========================================
-seg_bank, chain 3 cut at flop 210 (SI low)  FAIL, chain 3 with 276 of 512 bits wrong
-seg_bank, chain 5 expected 421 long         FAIL, chain 5 with 228 of 512 bits wrong
+seg_bank, chain 3 cut at flop 246 (SI low)  FAIL, chain 3 with 276 of 512 bits wrong
 seg_edit, chain 7 expected 134 long         FAIL, chain 7 with 246 of 512 bits wrong
-seg_top, chain 47 cut at flop 48 (SI low)   FAIL, chain 47 with 276 of 512 bits wrong
+seg_top, chain 44 expected 1,452 long       FAIL, chain 44 with 222 of 512 bits wrong
 ==========================================  ===========================================
 
 Open points
 -----------
 
-The top's chains were stitched and simulated on its global placement only.
-Its detailed placement (``build/seg_top/place.odb``) had not been written when this record was made.
-
-The scan path has no hold margin yet. SI pins connect straight to the previous flop's QN, and the first flop of a top chain runs from a pin up to 4.7 mm of chain wire away, so clock-tree synthesis and hold repair must run on ``scan_stitch.odb``.
+The scan path has no hold margin yet. SI pins connect straight to the previous flop's QN, and a top chain carries up to 4.4 mm of wire, so clock-tree synthesis and hold repair must run on ``scan_stitch.odb``.
 The shift simulation has no timing beyond the fixed delays above, so it shows connectivity and order, not shift timing at 100 MHz.
 
-The ``axi_clk`` chain is 96 flops long against 1,446 for the ``clk`` chains, which is what keeping the clocks apart costs.
+The ``axi_clk`` chain is 96 flops long against 1,451 for the ``clk`` chains, which is what keeping the clocks apart costs.
 Joining them would need a lockup latch and shorten the longest chain by about 12%.
