@@ -169,13 +169,22 @@ module seg_regs
     return result;
   endfunction
 
+  // Repeat the core reset next to the counters and configuration registers
+  // A local copy keeps the wide reset net off the long route from the reset controller.
+  // It acts one cycle later, which nothing sees, since the ports stay closed through initialization.
+  logic local_rst;
+
+  always_ff @(posedge clk) begin
+    local_rst <= core_rst;
+  end
+
   // Register the event pulses and the free count next to the counters
   logic [COUNTERS-1:0] events;
   logic [8:0]          free_blocks_seen;
   logic [31:0]         counter [COUNTERS];
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       events <= '0;
     end
     else begin
@@ -188,7 +197,7 @@ module seg_regs
   // Count events
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (core_rst) begin
+      if (local_rst) begin
         counter[i] <= 32'd0;
       end
       else if (events[i]) begin
@@ -286,7 +295,7 @@ module seg_regs
 
   // Write the configuration registers
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       ingress_enable <= 1'b1;
       credit_limit <= CREDIT_LIMIT_RESET;
       dest_enable <= '0;
