@@ -1781,6 +1781,22 @@ module seg_top_tb;
       repeat (600) @(negedge clk);
       release_held(dests[6]);
       drain(15000);
+
+      // Fill every block behind one starved destination, so the allocator runs dry
+      note("9216-byte packets to a starved destination until no block is free");
+      hold[dests[3]] = 1;
+      for (int n = 0; n < 8; n++)
+        void'(send_packet(32'(dests[3]), 9216));
+      repeat (2800) @(negedge clk);
+      begin
+        logic [31:0] status;
+        reg_read(REG_STATUS, status);
+        if (status[24:16] != 9'd0)
+          fail($sformatf("FREE_BLOCKS reads %0d with the buffer full, expected 0", status[24:16]));
+      end
+      note("releasing the starved destination");
+      release_held(dests[3]);
+      drain(15000);
       check_counters(0);
       check_sequences(dests);
     endtask
