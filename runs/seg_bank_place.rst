@@ -17,29 +17,27 @@ Results
 Item                           Value
 =============================  ==========================
 Cells at first synthesis       12,028 (estimate 19,000), 3,360 flip-flops, 3 clock gates
-Die                            121.878 x 136.620 um
-Core                           119.718 x 134.460 um
-Utilization, floorplan         53.0% (2,214.7 um2 of cells, 6,320.2 um2 of SRAM)
-Utilization, placed            54.0%, 13,812 cells, no SLVT
-Setup WNS, TNS                 +48.6 ps, 0 ps
-Scan flops                     3,360 of 3,360
+Cells at the last synthesis    13,932, 3,932 flip-flops, 5 clock gates
+Die                            121.878 x 142.020 um
+Core                           119.718 x 139.860 um
+Utilization, floorplan         53.0% (2,553.0 um2 of cells, 6,320.2 um2 of SRAM)
+Utilization, placed            53.8%, 15,541 cells, no SLVT
+Setup WNS, TNS                 +83.3 ps, 0 ps
+Scan flops                     3,932 of 3,932
 =============================  ==========================
 
-The worst paths are the port paths, which get 30% of the period under the partition budget::
+The worst paths are the output ports, which get 30% of the period under the partition budget.
+The worst path between registers is the read-data check (``data_payload`` to ``check_error``) at +142.9 ps::
 
-  Startpoint: wr_valid (input port clocked by clk)
-  Endpoint: write_valid$_SDFFE_PP0N_ (rising edge-triggered flip-flop clocked by clk)
-                        658.8  658.8 ^ input external delay
-       1    8.4   56.7   39.9  702.1 ^ input571/Y (BUFx2_ASAP7_75t_L)
-       1   18.9   81.9   60.1  762.2 ^ place3376/Y (BUFx3_ASAP7_75t_L)
-       1    0.6   15.3   71.9  834.0 ^ _18443_/Y (OA21x2_ASAP7_75t_L)
-                               48.6   slack (MET)
+  Startpoint: rsp_last$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: rsp_last (output port clocked by clk)
+                              83.3   slack (MET)
 
   Endpoint                               Delay   Delay   Slack
-  write_valid$_SDFFE_PP0N_/D             882.67  834.06   48.61 (MET)
-  rst$_DFF_P_/D                          860.79  806.80   53.99 (MET)
-  rsp_last (output)                      252.35  178.64   73.71 (MET)
-  write_addr[7]$_DFFE_PN_/D              869.69  779.45   90.24 (MET)
+  rsp_data[454] (output)                252.35  165.96   86.39 (MET)
+  rsp_data[449] (output)                252.35  164.40   87.95 (MET)
+  rsp_data[468] (output)                252.35  159.17   93.18 (MET)
+  read_valid$_SDFF_PP0_/D               882.76  772.29  110.47 (MET)
 
 Faults met on the way
 ---------------------

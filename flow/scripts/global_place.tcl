@@ -27,8 +27,10 @@ if { [llength $unconstrained] > 0 } {
 }
 puts "global_place: every endpoint is constrained"
 
-# Buffer the ports, then spread the cells a little above the floorplan's utilization
+# Buffer the ports
 buffer_ports -inputs -outputs
+
+# Spread the cells a little above the floorplan's utilization
 # The top places without timing: its timing-driven mode spent 40 minutes
 # rebuffering a tenth of the 50,000 nets, virtual or not. The place stage repairs it.
 set timing_driven [expr { $level == "seg_top" ? {} : {-timing_driven} }]

@@ -13,18 +13,23 @@ set_dont_use {*_ASAP7_75t_SL}
 repair_design -slew_margin 10 -cap_margin 10
 
 # Buffers for SRAM pins land in the row-free channels, up to 84 um from a row
+# (the displacement limit is in microns)
 detailed_placement -max_displacement {500 400}
 estimate_parasitics -placement
 report_slack repair_design
 
 # Repair setup, now allowing SLVT where a path needs it
+# The top's worst paths are dozens of levels too deep for repair to close, and
+# repair on all its 3,000 failing endpoints ran for hours, so there it works on
+# the worst endpoint for a bounded number of moves.
 unset_dont_use {*_ASAP7_75t_SL}
 set_flow_dont_use
-repair_timing -setup -repair_tns 100 -setup_margin 5
+set effort [expr { $level == "seg_top" ? {-repair_tns 0 -max_iterations 500} : {-repair_tns 100} }]
+repair_timing -setup -setup_margin 5 {*}$effort
 detailed_placement -max_displacement {500 400}
 optimize_mirroring
 estimate_parasitics -placement
-report_slack repair_timing
+report_slack placed
 
 # Check the legal placement and the supply of every cell
 connect_supplies
@@ -53,8 +58,6 @@ puts [format "place: %d cells, %d SLVT (%.1f%%), utilization %.1f%%" $cells $slv
   [expr { 100.0 * $slvt / $cells }] [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]]
 
 # Report the worst paths
-report_tns
-report_wns
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $build/place_paths.rpt
 report_checks -path_delay max -format end -group_path_count 40 > $build/place_ends.rpt
