@@ -29,7 +29,7 @@ Setup WNS (axi_clk)            +141.6 ps
 Scan flops                     10,253 of 10,253
 =============================  ==========================
 
-The worst path runs from the table-access register through the copy contexts and the credit array, back through the contexts and into a credit counter, 44 cells deep::
+The worst path runs from the table-access register through the copy contexts and the credit array, back through the contexts and into a credit counter, through 24 gates and 15 buffers::
 
   Startpoint: u_regs/tbl_table[1]$_SDFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk)
   Endpoint: u_sched/u_credit/credit[747]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
@@ -44,19 +44,19 @@ The worst path runs from the table-access register through the copy contexts and
 
 Failing paths by start and end, worst slack of each group:
 
-======================================================  =========  ==========
-Start, end                                              Endpoints  Worst (ps)
-======================================================  =========  ==========
-``u_regs/tbl_table``, ``u_sched/u_credit/credit``            1536      -1,061
-``u_regs/tbl_table``, ``u_sched/u_context/eligible``, ``credit``  112    -1,038
-``u_regs/tbl_table``, ``u_sched/copies`` and clock gates      346        -518
-``u_sched/u_expand/cand_dest``, ``u_sched/u_context`` state   700        -511
-``u_sched/u_context/abandon``, ``u_alloc/cmd_addr``, ``cmd_enable``  9   -502
-``u_sched`` registers, ``u_alloc/free_blocks``, ``free_map``  195        -329
-``u_regs/cmd_word``, ``u_regs/rsp_rdata``, ``dest_enable``     58        -303
-``u_reset_ctrl/core_rst``, ``u_regs`` and ``u_sched``          40        -225
-``u_alloc/u_link`` SRAM, ``u_alloc/walk_final``                 1         -94
-======================================================  =========  ==========
+=====================================================================  =========  ==========
+Start, end                                                             Endpoints  Worst (ps)
+=====================================================================  =========  ==========
+``u_regs/tbl_table``, ``u_sched/u_credit/credit`` and ``stored_count``      1,542      -1,061
+``u_regs/tbl_table``, ``u_sched/u_context/eligible`` and ``credit``           112      -1,038
+``u_regs/tbl_table``, ``u_sched/copies``, context state, clock gates          648        -518
+``u_sched/u_expand/cand_dest``, context state, ``copies``, ``expanded``       801        -511
+``u_sched/u_context/abandon``, ``u_alloc/cmd_addr`` and ``cmd_enable``         12        -502
+unnamed ``u_sched`` registers, ``u_alloc/free_blocks`` and ``free_map``       195        -329
+``u_regs/cmd_word``, ``u_regs/rsp_rdata`` and ``dest_enable``                  70        -303
+``u_reset_ctrl/core_rst``, registers in ``u_regs`` and ``u_sched``             40        -225
+``u_alloc/u_link`` SRAM, ``u_alloc/walk_final``                                 1         -95
+=====================================================================  =========  ==========
 
 These are logic depth in the RTL, not placement: repair on the worst endpoint took the slack from -1,736 ps to -1,061 ps, and repair on every endpoint ran for over 20 minutes without passing -1,943 ps on an earlier netlist.
 
