@@ -1,10 +1,4 @@
 # Implementation flow through placement
-#
-# Targets, for LEVEL in seg_bank seg_edit seg_top:
-#   LEVEL-synth LEVEL-scan LEVEL-floorplan LEVEL-pdn LEVEL-global_place
-#   LEVEL-place LEVEL-abstract LEVEL-check LEVEL-image
-#   ci-bank   the bank through global placement, with its checks
-# Each stage is redone when the content of its inputs changes.
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -29,6 +23,8 @@ flow_sdc = $(or $(wildcard constraints/$(1)_func.sdc),build/$(1)/fallback.sdc)
 flow_views = $(foreach p,$($(1)_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_slow.lib build/$(p)/$(p)_fast.lib build/$(p)/$(p)_typ.lib)
 
 # Replace a fingerprint only when the content of its inputs changed
+# Every stage depends on its fingerprint, so it is redone on a change of content,
+# never of date alone.
 define flow_fingerprint
 	@mkdir -p $(@D)
 	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
@@ -109,6 +105,7 @@ build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)
 	$$(call flow_stage_env,$(1)) VIEW=lib CORNER=FF flow/scripts/run_stage.sh build/$(1)/abstract_fast.log flow/scripts/abstract.tcl
 	$$(call flow_stage_env,$(1)) VIEW=lib CORNER=TT flow/scripts/run_stage.sh build/$(1)/abstract_typ.log flow/scripts/abstract.tcl
 
+# Stage targets of the level, such as seg_bank-place
 .PHONY: $(foreach s,$(FLOW_STAGES) check image,$(1)-$(s))
 $(1)-synth: build/$(1)/synth.v
 $(1)-scan: build/$(1)/scan.odb

@@ -1,5 +1,4 @@
 # Layout picture from placed outlines
-# Run as: klayout -zz -r flow/scripts/image.py -rd boxes=FILE -rd png=FILE
 
 import pya
 
