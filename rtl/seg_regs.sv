@@ -206,32 +206,49 @@ module seg_regs
     end
   end
 
-  // Decode the request
+  // Decode the request from the AXI request register, which holds it steady, and keep the result with the command
+  // The answer stage then only selects, which keeps the register read and write paths short.
   logic        table_busy;
   logic        is_dest_enable;
   logic        is_counter;
   logic        is_tbl_data;
   logic        is_table_window;
-  logic        is_read_only;
   logic        is_mapped;
   logic        refused;
   logic        write_ok;
   logic [2:0]  dest_word;
   logic [3:0]  counter_index;
   logic [1:0]  data_word;
+  logic        decode_dest_enable;
+  logic        decode_counter;
+  logic        decode_tbl_data;
+  logic        decode_table_window;
+  logic        decode_read_only;
+  logic        decode_mapped;
 
-  assign is_dest_enable = cmd_word >= WORD_DEST_ENABLE && cmd_word < WORD_DEST_ENABLE + 14'd8;
-  assign is_counter = cmd_word[13:4] == WORD_COUNTER[13:4] && cmd_word[3:0] < 4'(COUNTERS);
-  assign is_tbl_data = cmd_word >= WORD_TBL_DATA && cmd_word < WORD_TBL_DATA + 14'd4;
-  assign is_table_window = cmd_word == WORD_TBL_CTRL || cmd_word == WORD_TBL_INDEX || is_tbl_data;
-  assign is_read_only = cmd_word == WORD_ID || cmd_word == WORD_STATUS || is_counter;
-  assign is_mapped = is_read_only || is_table_window || is_dest_enable
-                     || cmd_word == WORD_CONTROL || cmd_word == WORD_CREDIT_LIMIT;
+  assign decode_dest_enable = req_word >= WORD_DEST_ENABLE && req_word < WORD_DEST_ENABLE + 14'd8;
+  assign decode_counter = req_word[13:4] == WORD_COUNTER[13:4] && req_word[3:0] < 4'(COUNTERS);
+  assign decode_tbl_data = req_word >= WORD_TBL_DATA && req_word < WORD_TBL_DATA + 14'd4;
+  assign decode_table_window = req_word == WORD_TBL_CTRL || req_word == WORD_TBL_INDEX || decode_tbl_data;
+  assign decode_read_only = req_word == WORD_ID || req_word == WORD_STATUS || decode_counter;
+  assign decode_mapped = decode_read_only || decode_table_window || decode_dest_enable
+                         || req_word == WORD_CONTROL || req_word == WORD_CREDIT_LIMIT;
+
+  always_ff @(posedge clk) begin
+    if (act) begin
+      is_dest_enable <= decode_dest_enable;
+      is_counter <= decode_counter;
+      is_tbl_data <= decode_tbl_data;
+      is_table_window <= decode_table_window;
+      is_mapped <= decode_mapped;
+      dest_word <= req_word[2:0] - WORD_DEST_ENABLE[2:0];
+      counter_index <= req_word[3:0];
+      data_word <= req_word[1:0] - 2'd2;
+    end
+  end
+
   assign refused = !is_mapped || (cmd_write && is_table_window && table_busy);
   assign write_ok = cmd_valid && cmd_write && !refused;
-  assign dest_word = cmd_word[2:0] - WORD_DEST_ENABLE[2:0];
-  assign counter_index = cmd_word[3:0];
-  assign data_word = cmd_word[1:0] - 2'd2;
 
   // Select the read data
   logic [31:0] read_data;
