@@ -78,6 +78,32 @@ module seg_sched
 
   localparam int S = PACKET_SLOTS;
 
+  // Register the reset and the slow control inputs
+  // The reset is held for many cycles, so the extra cycle changes nothing.
+  logic rst_local;
+  logic [DESTINATIONS-1:0] enable_stored;
+  logic en_valid;
+  logic [2:0] en_word;
+  logic [31:0] en_data;
+  logic [CREDIT_WIDTH-1:0] limit;
+
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+    enable_stored <= dest_enable;
+    en_word <= en_wr_word;
+    en_data <= en_wr_data;
+    limit <= credit_limit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      en_valid <= 1'b0;
+    end
+    else begin
+      en_valid <= en_wr_valid;
+    end
+  end
+
   // Packet slots
   logic [S-1:0] busy;
   logic [S-1:0] expanded;
@@ -99,20 +125,60 @@ module seg_sched
   assign take = pd_valid && pd_ready;
   assign release_slot = fr_valid && fr_ready;
 
-  // Store a new packet in the slot chosen a cycle ahead
+  // Register a new packet, then store it in the slot chosen a cycle ahead
+  logic staged;
+  logic [3:0] staged_slot;
+  logic [7:0] staged_head;
+  logic [7:0] staged_tail;
+  logic [7:0] staged_cells;
+  logic [1:0] staged_start;
+  logic [6:0] staged_last_bytes;
+  logic staged_multicast;
+  logic [7:0] staged_dest;
+  logic staged_drop;
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      head[take_slot] <= pd_head;
-      tail[take_slot] <= pd_tail;
-      cells[take_slot] <= pd_cells;
-      start[take_slot] <= pd_start_bank;
-      last_bytes[take_slot] <= pd_last_bytes;
-      drop[take_slot] <= pd_drop;
+    if (rst_local) begin
+      staged <= 1'b0;
+    end
+    else begin
+      staged <= take;
+    end
+    staged_slot <= take_slot;
+    staged_head <= pd_head;
+    staged_tail <= pd_tail;
+    staged_cells <= pd_cells;
+    staged_start <= pd_start_bank;
+    staged_last_bytes <= pd_last_bytes;
+    staged_multicast <= pd_multicast;
+    staged_dest <= pd_dest;
+    staged_drop <= pd_drop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (staged) begin
+      head[staged_slot] <= staged_head;
+      tail[staged_slot] <= staged_tail;
+      cells[staged_slot] <= staged_cells;
+      start[staged_slot] <= staged_start;
+      last_bytes[staged_slot] <= staged_last_bytes;
+      drop[staged_slot] <= staged_drop;
     end
   end
 
+  // Pick the next slot for both outcomes of this cycle's take
+  // A slot released in this cycle becomes a choice one cycle later, which keeps
+  // the pd and fr handshakes off the pick logic.
   logic [S-1:0] busy_next;
-  logic [S-1:0] slot_pick;
+  logic [S-1:0] take_select;
+  logic [S-1:0] idle_free;
+  logic [S-1:0] taken_free;
+  logic [3:0] idle_pick;
+  logic [3:0] taken_pick;
+
+  assign take_select = S'(1) << take_slot;
+  assign idle_free = ~busy;
+  assign taken_free = ~busy & ~take_select;
 
   always_comb begin
     busy_next = busy;
@@ -122,25 +188,28 @@ module seg_sched
     if (release_slot) begin
       busy_next[fr_slot] = 1'b0;
     end
+    idle_pick = '0;
+    taken_pick = '0;
+    for (int s = S - 1; s >= 0; s--) begin
+      if (idle_free[s]) begin
+        idle_pick = 4'(s);
+      end
+      if (taken_free[s]) begin
+        taken_pick = 4'(s);
+      end
+    end
   end
 
-  assign slot_pick = ~busy_next & ~(~busy_next - 1'b1);
-
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       busy <= '0;
       pd_ready <= 1'b0;
       take_slot <= '0;
     end
     else begin
       busy <= busy_next;
-      pd_ready <= busy_next != '1;
-      take_slot <= '0;
-      for (int s = 0; s < S; s++) begin
-        if (slot_pick[s]) begin
-          take_slot <= 4'(s);
-        end
-      end
+      pd_ready <= take ? taken_free != '0 : idle_free != '0;
+      take_slot <= take ? taken_pick : idle_pick;
     end
   end
 
@@ -153,6 +222,9 @@ module seg_sched
   logic cand_end;
   logic [3:0] cand_slot;
   logic [7:0] cand_dest;
+  logic cand_enabled;
+  logic cand_load;
+  logic [7:0] load_dest;
   logic [7:0] cand_head;
   logic [7:0] cand_cells;
   logic [1:0] cand_start;
@@ -161,12 +233,12 @@ module seg_sched
 
   seg_sched_expand u_expand (
     .clk              (clk),
-    .rst              (rst),
-    .push_valid       (take),
-    .push_slot        (take_slot),
-    .push_multicast   (pd_multicast),
-    .push_drop        (pd_drop),
-    .push_dest        (pd_dest),
+    .rst              (rst_local),
+    .push_valid       (staged),
+    .push_slot        (staged_slot),
+    .push_multicast   (staged_multicast),
+    .push_drop        (staged_drop),
+    .push_dest        (staged_dest),
     .cl_req_valid     (cl_req_valid),
     .cl_req_index     (cl_req_index),
     .cl_rsp_valid     (cl_rsp_valid),
@@ -179,11 +251,18 @@ module seg_sched
     .field_cells      (cells[field_slot]),
     .field_start      (start[field_slot]),
     .field_last_bytes (last_bytes[field_slot]),
+    .dest_enable      (enable_stored),
+    .en_valid         (en_valid),
+    .en_word          (en_word),
+    .en_data          (en_data),
     .cand_valid       (cand_valid),
     .cand_copy        (cand_copy),
     .cand_end         (cand_end),
     .cand_slot        (cand_slot),
     .cand_dest        (cand_dest),
+    .cand_enabled     (cand_enabled),
+    .cand_load        (cand_load),
+    .load_dest        (load_dest),
     .cand_head        (cand_head),
     .cand_cells       (cand_cells),
     .cand_start       (cand_start),
@@ -196,13 +275,15 @@ module seg_sched
   logic created;
   logic end_seen;
   logic expand_disabled;
-  logic [7:0] issue_dest;
-  logic [CREDIT_WIDTH-1:0] issue_count;
-  logic issue_to_return;
-  logic return_in_context;
-  logic [CREDIT_WIDTH-1:0] return_context_count;
+  logic [7:0] match_dest;
+  logic return_valid;
   logic [7:0] return_dest;
+  logic return_space;
   logic return_accept;
+  logic return_to_array;
+  logic writeback_valid;
+  logic [7:0] writeback_dest;
+  logic [CREDIT_WIDTH-1:0] writeback_count;
   logic [7:0] read_dest;
   logic [CREDIT_WIDTH-1:0] read_count;
   logic finished;
@@ -211,12 +292,13 @@ module seg_sched
 
   seg_sched_context u_context (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_local),
     .cand_valid      (cand_valid),
     .cand_copy       (cand_copy),
     .cand_end        (cand_end),
     .cand_slot       (cand_slot),
     .cand_dest       (cand_dest),
+    .cand_enabled    (cand_enabled),
     .cand_head       (cand_head),
     .cand_cells      (cand_cells),
     .cand_start      (cand_start),
@@ -225,17 +307,19 @@ module seg_sched
     .created         (created),
     .end_seen        (end_seen),
     .expand_disabled (expand_disabled),
-    .dest_enable     (dest_enable),
-    .en_valid        (en_wr_valid),
-    .en_word         (en_wr_word),
-    .en_data         (en_wr_data),
-    .issue_dest      (issue_dest),
-    .issue_count     (issue_count),
-    .issue_to_return (issue_to_return),
-    .return_in_context (return_in_context),
-    .return_context_count (return_context_count),
+    .en_valid        (en_valid),
+    .en_word         (en_word),
+    .en_data         (en_data),
+    .credit_limit    (limit),
+    .match_dest      (match_dest),
+    .return_valid    (return_valid),
     .return_dest     (return_dest),
+    .return_space    (return_space),
     .return_accept   (return_accept),
+    .return_to_array (return_to_array),
+    .writeback_valid (writeback_valid),
+    .writeback_dest  (writeback_dest),
+    .writeback_count (writeback_count),
     .read_dest       (read_dest),
     .read_count      (read_count),
     .finished        (finished),
@@ -261,27 +345,47 @@ module seg_sched
 
   seg_sched_credit u_credit (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_local),
     .cr_valid        (cr_valid),
     .cr_dest         (cr_dest),
-    .credit_limit    (credit_limit),
-    .writeback_valid (finished),
-    .writeback_dest  (issue_dest),
-    .writeback_count (issue_count),
-    .issue_to_return (issue_to_return),
-    .return_in_context (return_in_context),
-    .return_context_count (return_context_count),
+    .credit_limit    (limit),
+    .match_dest      (match_dest),
+    .return_valid    (return_valid),
     .return_dest     (return_dest),
+    .return_space    (return_space),
     .return_accept   (return_accept),
+    .return_to_array (return_to_array),
+    .writeback_valid (writeback_valid),
+    .writeback_dest  (writeback_dest),
+    .writeback_count (writeback_count),
     .read_dest       (read_dest),
     .read_count      (read_count),
+    .load            (cand_load),
+    .load_dest       (load_dest),
     .credit_overflow (credit_overflow)
   );
+
+  // Register the end of each copy before the slot bookkeeping
+  logic done;
+  logic [3:0] done_slot;
+  logic done_abandoned;
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      done <= 1'b0;
+      done_abandoned <= 1'b0;
+    end
+    else begin
+      done <= finished;
+      done_abandoned <= abandoned;
+    end
+    done_slot <= finished_slot;
+  end
 
   // Count live copies per packet
   always_ff @(posedge clk) begin
     for (int s = 0; s < S; s++) begin
-      if (rst) begin
+      if (rst_local) begin
         copies[s] <= '0;
         expanded[s] <= 1'b0;
         any_copy[s] <= 1'b0;
@@ -292,10 +396,10 @@ module seg_sched
         any_copy[s] <= 1'b0;
       end
       else begin
-        if (created && cand_slot == 4'(s) && !(finished && finished_slot == 4'(s))) begin
+        if (created && cand_slot == 4'(s) && !(done && done_slot == 4'(s))) begin
           copies[s] <= copies[s] + 5'd1;
         end
-        else if (finished && finished_slot == 4'(s) && !(created && cand_slot == 4'(s))) begin
+        else if (done && done_slot == 4'(s) && !(created && cand_slot == 4'(s))) begin
           copies[s] <= copies[s] - 5'd1;
         end
         if (created && cand_slot == 4'(s)) begin
@@ -320,10 +424,21 @@ module seg_sched
     end
   end
 
+  logic [3:0] free_index;
+
   assign free_pick = free_ready & ~(free_ready - 1'b1);
 
+  always_comb begin
+    free_index = '0;
+    for (int s = 0; s < S; s++) begin
+      if (free_pick[s]) begin
+        free_index = free_index | 4'(s);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       fr_valid <= 1'b0;
       fr_slot <= '0;
       freeing <= '0;
@@ -334,22 +449,24 @@ module seg_sched
       end
       if (!fr_valid || fr_ready) begin
         fr_valid <= free_ready != '0;
-        for (int s = 0; s < S; s++) begin
-          if (free_pick[s]) begin
-            fr_slot <= 4'(s);
-            freeing[s] <= 1'b1;
-          end
+        fr_slot <= free_index;
+        if (free_ready != '0) begin
+          freeing[free_index] <= 1'b1;
         end
       end
     end
   end
 
-  assign fr_head = head[fr_slot];
-  assign fr_tail = tail[fr_slot];
+  always_ff @(posedge clk) begin
+    if (!fr_valid || fr_ready) begin
+      fr_head <= head[free_index];
+      fr_tail <= tail[free_index];
+    end
+  end
 
   // Count packets that leave with no copy
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       zero_copy <= 1'b0;
     end
     else begin
@@ -361,10 +478,10 @@ module seg_sched
   logic [5:0] disabled_backlog;
   logic [5:0] disabled_total;
 
-  assign disabled_total = disabled_backlog + 6'(expand_disabled) + 6'(abandoned);
+  assign disabled_total = disabled_backlog + 6'(expand_disabled) + 6'(done_abandoned);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       disabled_backlog <= '0;
       disabled_copy <= 1'b0;
     end
@@ -375,17 +492,32 @@ module seg_sched
   end
 
   // Place table accesses
-  // A template or sequence-number access takes the cycle of an issue. A copy-list
-  // access waits until no list is half read, so a packet sees one version of its list.
-  logic list_place;
+  // The request is registered first. A template or sequence-number access then
+  // takes the cycle of an issue. A copy-list access waits until no list is half
+  // read, so a packet sees one version of its list.
+  logic table_request;
+  logic table_template;
+  logic table_place;
 
-  assign template_pending = tbl_valid && tbl_table[1];
-  assign list_pending = tbl_valid && !tbl_table[1];
-  assign list_place = list_pending && lookup_idle;
-  assign tbl_taken = template_pending || list_place;
+  assign template_pending = table_request && table_template;
+  assign list_pending = table_request && !table_template;
+  assign table_place = table_request && (table_template || lookup_idle);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
+      table_request <= 1'b0;
+      table_template <= 1'b0;
+      tbl_taken <= 1'b0;
+    end
+    else begin
+      table_request <= tbl_valid && !tbl_taken && !table_place;
+      table_template <= tbl_table[1];
+      tbl_taken <= table_place;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
       cfg_valid <= 1'b0;
       cfg_write <= 1'b0;
       cfg_table <= '0;
@@ -393,8 +525,8 @@ module seg_sched
       cfg_wdata <= '0;
     end
     else begin
-      cfg_valid <= tbl_taken;
-      if (tbl_taken) begin
+      cfg_valid <= table_place;
+      if (table_place) begin
         cfg_write <= tbl_write;
         cfg_table <= tbl_table;
         cfg_index <= tbl_index;
@@ -406,10 +538,10 @@ module seg_sched
   // Check the slot bookkeeping
   logic finished_from_zero;
 
-  assign finished_from_zero = copies[finished_slot] == '0 && !(created && cand_slot == finished_slot);
+  assign finished_from_zero = copies[done_slot] == '0 && !(created && cand_slot == done_slot);
 
-  copies_bounded: assert property (@(posedge clk) disable iff (rst) !(finished && finished_from_zero));
-  fixed_issue_slot: assert property (@(posedge clk) disable iff (rst)
+  copies_bounded: assert property (@(posedge clk) disable iff (rst_local) !(done && finished_from_zero));
+  fixed_issue_slot: assert property (@(posedge clk) disable iff (rst_local)
     !(cfg_valid && cfg_table[1] && hq_valid));
 
 endmodule

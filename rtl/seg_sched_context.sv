@@ -12,6 +12,7 @@ module seg_sched_context
   input  logic cand_end,
   input  logic [3:0] cand_slot,
   input  logic [7:0] cand_dest,
+  input  logic cand_enabled,
   input  logic [7:0] cand_head,
   input  logic [7:0] cand_cells,
   input  logic [1:0] cand_start,
@@ -21,24 +22,26 @@ module seg_sched_context
   output logic end_seen,
   output logic expand_disabled,
 
-  input  logic [DESTINATIONS-1:0] dest_enable,
   input  logic en_valid,
   input  logic [2:0] en_word,
   input  logic [31:0] en_data,
 
   // Credits
-  output logic finished,
-  output logic [7:0] issue_dest,
-  output logic [CREDIT_WIDTH-1:0] issue_count,
-  output logic issue_to_return,
-  output logic return_in_context,
-  output logic [CREDIT_WIDTH-1:0] return_context_count,
+  input  logic [CREDIT_WIDTH-1:0] credit_limit,
+  input  logic [7:0] match_dest,
+  input  logic return_valid,
   input  logic [7:0] return_dest,
-  input  logic return_accept,
+  input  logic return_space,
+  output logic return_accept,
+  output logic return_to_array,
+  output logic writeback_valid,
+  output logic [7:0] writeback_dest,
+  output logic [CREDIT_WIDTH-1:0] writeback_count,
   output logic [7:0] read_dest,
   input  logic [CREDIT_WIDTH-1:0] read_count,
 
   // Finished copies
+  output logic finished,
   output logic [3:0] finished_slot,
   output logic abandoned,
 
@@ -81,14 +84,24 @@ module seg_sched_context
   logic [N-1:0] link_wait;
   logic [N-1:0] abandon;
   logic [N-1:0] sent;
+  logic [N-1:0] last;
   logic [CREDIT_WIDTH-1:0] credit [N];
   logic [N-1:0] wait_on [N];
-  logic [N-1:0] head;
   logic [N-1:0] eligible;
+  logic [N-1:0] return_match;
 
   // Free context, chosen a cycle ahead
   logic free_any;
   logic [3:0] free_index;
+
+  function automatic logic [N-1:0] lowest(input logic [N-1:0] bits);
+    logic [N-1:0] below;
+    below[0] = 1'b0;
+    for (int c = 1; c < N; c++) begin
+      below[c] = below[c-1] | bits[c-1];
+    end
+    return bits & ~below;
+  endfunction
 
   // Round-robin choice among eligible contexts
   logic [N-1:0] request;
@@ -97,13 +110,11 @@ module seg_sched_context
   logic [N-1:0] grant;
   logic granted;
 
-  assign request = withhold ? '0 : eligible;
+  logic [N-1:0] disable_hit;
+
+  // Hold back a copy whose destination is being disabled
+  assign request = withhold ? '0 : eligible & ~disable_hit;
   assign request_above = request & above;
-
-  function automatic logic [N-1:0] lowest(input logic [N-1:0] bits);
-    return bits & ~(bits - 1'b1);
-  endfunction
-
   assign grant = (request_above != '0) ? lowest(request_above) : lowest(request);
   assign granted = request != '0;
 
@@ -117,7 +128,6 @@ module seg_sched_context
   end
 
   // Select the granted context's fields
-  logic [N-1:0] last;
   logic grant_abandon;
   logic grant_sent;
   logic grant_last;
@@ -127,12 +137,6 @@ module seg_sched_context
   logic [6:0] grant_bytes;
   logic [3:0] grant_slot;
   logic [N-1:0] finish;
-
-  always_comb begin
-    for (int c = 0; c < N; c++) begin
-      last[c] = remaining[c] == 8'd1;
-    end
-  end
 
   always_comb begin
     grant_abandon = 1'b0;
@@ -161,7 +165,6 @@ module seg_sched_context
 
   assign finish = grant & (abandon | last);
   assign issue_normal = granted && !grant_abandon;
-  assign issue_dest = grant_dest;
   assign finished = granted && (grant_abandon || grant_last);
   assign finished_slot = grant_slot;
   assign abandoned = granted && grant_abandon;
@@ -194,76 +197,154 @@ module seg_sched_context
     end
   end
 
-  // Take a candidate: a copy needs a free context unless its destination is disabled
-  logic enabled;
-  logic [N-1:0] create;
-  logic [N-1:0] match_new;
-  logic [N-1:0] match_dest;
-  logic [N-1:0] match_return;
-  logic [N-1:0] issue_hit;
+  // Group the contexts of one destination
+  // Every context of a destination carries its count. A younger context waits
+  // on each older one, so the wait bits in both directions give the group.
+  logic [N-1:0] same [N];
+  logic [N-1:0] issue_here;
 
-  assign enabled = dest_enable[cand_dest];
-  assign cand_take = cand_valid && (!cand_copy || !enabled || free_any);
-  assign created = cand_valid && cand_copy && enabled && free_any;
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      for (int k = 0; k < N; k++) begin
+        same[c][k] = (c == k) || wait_on[c][k] || wait_on[k][c];
+      end
+      issue_here[c] = issue_normal && (grant & same[c]) != '0;
+    end
+  end
+
+  // Prepare both counts of every context, with and without an issue
+  // A return is taken unless it would raise the count above the limit. With an
+  // issue to the same destination in the cycle, the count may already be at it.
+  logic [N-1:0] return_hit;
+  logic [CREDIT_WIDTH-1:0] count_issue [N];
+  logic [CREDIT_WIDTH-1:0] count_idle [N];
+  logic [N-1:0] positive_issue;
+  logic [N-1:0] positive_idle;
+  logic [CREDIT_WIDTH-1:0] credit_next [N];
+
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      return_hit[c] = return_valid && return_match[c] && valid[c];
+      count_issue[c] = credit[c] - 1'b1;
+      count_idle[c] = credit[c];
+      if (return_hit[c] && credit[c] <= credit_limit) begin
+        count_issue[c] = credit[c];
+      end
+      if (return_hit[c] && credit[c] < credit_limit) begin
+        count_idle[c] = credit[c] + 1'b1;
+      end
+      positive_issue[c] = count_issue[c] != '0 && !(credit[c] == '0 && !return_hit[c]);
+      positive_idle[c] = count_idle[c] != '0;
+      credit_next[c] = issue_here[c] ? count_issue[c] : count_idle[c];
+    end
+  end
+
+  // Accept the return in a context or in the array
+  logic return_in_context;
+  logic [CREDIT_WIDTH-1:0] context_count;
+  logic issue_to_return;
+
+  always_comb begin
+    context_count = '0;
+    for (int c = 0; c < N; c++) begin
+      if (return_match[c] && valid[c]) begin
+        context_count = context_count | credit[c];
+      end
+    end
+  end
+
+  assign return_in_context = (return_match & valid) != '0;
+  assign issue_to_return = issue_normal && (grant & return_match) != '0;
+  assign return_to_array = return_valid && !return_in_context && return_space;
+  assign return_accept = return_valid && (return_in_context
+                         ? (issue_to_return ? context_count <= credit_limit : context_count < credit_limit)
+                         : return_space);
+
+  // Write back the count of a finishing context
+  logic [CREDIT_WIDTH-1:0] grant_issue_count;
+  logic [CREDIT_WIDTH-1:0] grant_idle_count;
+
+  always_comb begin
+    grant_issue_count = '0;
+    grant_idle_count = '0;
+    for (int c = 0; c < N; c++) begin
+      if (grant[c]) begin
+        grant_issue_count = grant_issue_count | count_issue[c];
+        grant_idle_count = grant_idle_count | count_idle[c];
+      end
+    end
+  end
+
+  assign writeback_valid = finished;
+  assign writeback_dest = grant_dest;
+  assign writeback_count = issue_normal ? grant_issue_count : grant_idle_count;
+
+  // Take a candidate: a copy needs a free context unless its destination is disabled
+  logic [N-1:0] create;
+  logic [N-1:0] match_dest_new;
+  logic [N-1:0] survivor;
+  logic match_any;
+  logic match_single;
+  logic [CREDIT_WIDTH-1:0] match_issue_count;
+  logic [CREDIT_WIDTH-1:0] match_idle_count;
+  logic match_issue_positive;
+  logic match_idle_positive;
+  logic match_issue;
+  logic array_return;
+  logic [CREDIT_WIDTH-1:0] credit_new;
+  logic new_positive;
+  logic new_head;
+
+  assign cand_take = cand_valid && (!cand_copy || !cand_enabled || free_any);
+  assign created = cand_valid && cand_copy && cand_enabled && free_any;
   assign end_seen = cand_take && cand_end;
-  assign expand_disabled = cand_valid && cand_copy && !enabled;
+  assign expand_disabled = cand_valid && cand_copy && !cand_enabled;
   assign read_dest = cand_dest;
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
       create[c] = created && free_index == 4'(c);
-      match_dest[c] = valid[c] && dest[c] == cand_dest;
-      match_new[c] = match_dest[c] && !finish[c];
-      match_return[c] = valid[c] && head[c] && dest[c] == return_dest;
-      issue_hit[c] = issue_normal && grant[c];
+      match_dest_new[c] = valid[c] && dest[c] == cand_dest;
+      survivor[c] = match_dest_new[c] && !finish[c];
+    end
+    match_issue_count = '0;
+    match_idle_count = '0;
+    match_issue_positive = 1'b0;
+    match_idle_positive = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      if (match_dest_new[c]) begin
+        match_issue_count = match_issue_count | count_issue[c];
+        match_idle_count = match_idle_count | count_idle[c];
+        match_issue_positive = match_issue_positive | positive_issue[c];
+        match_idle_positive = match_idle_positive | positive_idle[c];
+      end
     end
   end
 
-  assign issue_to_return = issue_normal && (grant & match_return) != '0;
-  assign return_in_context = match_return != '0;
+  assign match_any = match_dest_new != '0;
+  assign match_single = (match_dest_new & (match_dest_new - 1'b1)) == '0;
+  assign match_issue = issue_normal && (grant & match_dest_new) != '0;
+  assign array_return = return_to_array && return_dest == cand_dest;
 
-  // Track each destination's credits in its head context
-  // Only the oldest context of a destination counts. The next one takes the
-  // count when the head finishes, and a new copy with no context reads the array.
-  logic [CREDIT_WIDTH-1:0] credit_next [N];
-  logic [CREDIT_WIDTH-1:0] credit_new;
-  logic issue_count_zero;
-
+  // A new copy takes the count of its destination's contexts, or the array's
   always_comb begin
-    for (int c = 0; c < N; c++) begin
-      credit_next[c] = credit[c];
-      if (return_accept && match_return[c] && !issue_hit[c]) begin
-        credit_next[c] = credit[c] + 1'b1;
-      end
-      else if (issue_hit[c] && !(return_accept && match_return[c])) begin
-        credit_next[c] = credit[c] - 1'b1;
-      end
+    if (!match_any) begin
+      credit_new = read_count + CREDIT_WIDTH'(array_return);
+      new_positive = read_count != '0 || array_return;
     end
-    issue_count = '0;
-    return_context_count = '0;
-    for (int c = 0; c < N; c++) begin
-      if (grant[c]) begin
-        issue_count = issue_count | credit_next[c];
-      end
-      if (match_return[c]) begin
-        return_context_count = return_context_count | credit[c];
-      end
-    end
-    if (match_dest != '0) begin
-      credit_new = issue_count;
-    end
-    else if (return_accept && return_dest == cand_dest) begin
-      credit_new = read_count + 1'b1;
+    else if (match_issue) begin
+      credit_new = match_issue_count;
+      new_positive = match_issue_positive;
     end
     else begin
-      credit_new = read_count;
+      credit_new = match_idle_count;
+      new_positive = match_idle_positive;
     end
   end
 
-  assign issue_count_zero = issue_count == '0;
+  assign new_head = !match_any || (match_single && (finish & match_dest_new) != '0);
 
   // Disable active copies on a DEST_ENABLE write
-  logic [N-1:0] disable_hit;
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
@@ -271,10 +352,15 @@ module seg_sched_context
     end
   end
 
-  // Choose the context for a link read
+  // Queue one link read in the request register
+  // The register is refilled only once empty, which keeps lr_ready off the
+  // choice. One read per two cycles is well above one per block.
   logic [N-1:0] link_need;
   logic [N-1:0] link_pick;
+  logic [N-1:0] link_load;
+  logic load_request;
   logic [3:0] link_index;
+  logic [7:0] link_block;
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
@@ -284,34 +370,63 @@ module seg_sched_context
   end
 
   assign link_pick = lowest(link_need);
-  assign lr_valid = link_need != '0;
+  assign load_request = !lr_valid;
+  assign link_load = load_request ? link_pick : '0;
 
   always_comb begin
     link_index = '0;
-    lr_block = '0;
+    link_block = '0;
     for (int c = 0; c < N; c++) begin
       if (link_pick[c]) begin
         link_index = link_index | 4'(c);
-        lr_block = lr_block | current_block[c];
+        link_block = link_block | current_block[c];
       end
     end
   end
 
-  assign lr_tag = link_index;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lr_valid <= 1'b0;
+      lr_block <= '0;
+      lr_tag <= '0;
+    end
+    else if (load_request) begin
+      lr_valid <= link_need != '0;
+      lr_block <= link_block;
+      lr_tag <= link_index;
+    end
+    else if (lr_ready) begin
+      lr_valid <= 1'b0;
+    end
+  end
 
   // Update the contexts
-  logic [N-1:0] valid_next;
   logic [N-1:0] answer;
-  logic [N-1:0] eligible_next;
+  logic [N-1:0] step;
+  logic [N-1:0] valid_next;
   logic [N-1:0] wait_next [N];
-  logic [N-1:0] handoff;
+  logic answer_valid;
+  logic [3:0] answer_tag;
+  logic [7:0] answer_next;
+
+  // Register the link answer next to the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_valid <= 1'b0;
+    end
+    else begin
+      answer_valid <= lrsp_valid;
+    end
+    answer_tag <= lrsp_tag;
+    answer_next <= lrsp_next;
+  end
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
-      answer[c] = lrsp_valid && lrsp_tag == 4'(c);
+      answer[c] = answer_valid && answer_tag == 4'(c);
+      step[c] = grant[c] && !abandon[c];
       valid_next[c] = (valid[c] && !finish[c]) || create[c];
-      wait_next[c] = create[c] ? match_new : wait_on[c] & ~finish;
-      handoff[c] = !head[c] && (wait_on[c] & ~finish) == '0;
+      wait_next[c] = create[c] ? survivor : wait_on[c] & ~finish;
     end
   end
 
@@ -321,6 +436,7 @@ module seg_sched_context
         slot[c] <= cand_slot;
         dest[c] <= cand_dest;
         remaining[c] <= cand_cells;
+        last[c] <= cand_cells == 8'd1;
         phase[c] <= 2'd0;
         bank[c] <= cand_start;
         last_bytes[c] <= cand_last_bytes;
@@ -333,11 +449,11 @@ module seg_sched_context
         credit[c] <= credit_new;
       end
       else begin
-        credit[c] <= handoff[c] ? issue_count : credit_next[c];
+        credit[c] <= credit_next[c];
         if (disable_hit[c]) begin
           abandon[c] <= 1'b1;
         end
-        if (lr_valid && lr_ready && link_pick[c]) begin
+        if (link_load[c]) begin
           link_wait[c] <= 1'b1;
         end
         else if (answer[c]) begin
@@ -345,20 +461,21 @@ module seg_sched_context
         end
 
         // Step to the next cell; a block change takes the prefetched link
-        if (grant[c] && !abandon[c]) begin
+        if (step[c]) begin
           remaining[c] <= remaining[c] - 8'd1;
+          last[c] <= remaining[c] == 8'd2;
           phase[c] <= phase[c] + 2'd1;
           bank[c] <= bank[c] + 2'd1;
           sent[c] <= 1'b1;
         end
-        if (grant[c] && !abandon[c] && phase[c] == 2'd3) begin
+        if (step[c] && phase[c] == 2'd3) begin
           next_ok[c] <= 1'b0;
           if (next_ok[c]) begin
             current_block[c] <= next_block[c];
             current_ok[c] <= 1'b1;
           end
           else if (answer[c]) begin
-            current_block[c] <= lrsp_next;
+            current_block[c] <= answer_next;
             current_ok[c] <= 1'b1;
           end
           else begin
@@ -367,11 +484,11 @@ module seg_sched_context
         end
         else if (answer[c]) begin
           if (current_ok[c]) begin
-            next_block[c] <= lrsp_next;
+            next_block[c] <= answer_next;
             next_ok[c] <= 1'b1;
           end
           else begin
-            current_block[c] <= lrsp_next;
+            current_block[c] <= answer_next;
             current_ok[c] <= 1'b1;
           end
         end
@@ -384,35 +501,48 @@ module seg_sched_context
     for (int c = 0; c < N; c++) begin
       if (rst) begin
         wait_on[c] <= '0;
-        head[c] <= 1'b1;
       end
       else begin
         wait_on[c] <= wait_next[c];
-        head[c] <= wait_next[c] == '0;
       end
     end
   end
 
+  // Match the next return against the contexts a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N; c++) begin
+      return_match[c] <= create[c] ? cand_dest == match_dest : dest[c] == match_dest;
+    end
+  end
+
   // Register eligibility for the next cycle
+  // A context is eligible when it heads its destination and either holds a
+  // block address and a credit, or is abandoned with no link read in flight.
+  // A picked link read counts as in flight even if the request register is
+  // still full, to keep lr_ready off this logic.
+  logic [N-1:0] eligible_next;
+  logic [N-1:0] head_next;
   logic [N-1:0] current_ok_next;
   logic [N-1:0] abandon_next;
   logic [N-1:0] link_wait_next;
+  logic [N-1:0] positive_next;
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
+      head_next[c] = (wait_on[c] & ~finish) == '0;
       current_ok_next[c] = current_ok[c] || answer[c];
-      if (grant[c] && !abandon[c] && phase[c] == 2'd3) begin
+      if (step[c] && phase[c] == 2'd3) begin
         current_ok_next[c] = next_ok[c] || answer[c];
       end
       abandon_next[c] = abandon[c] || disable_hit[c];
-      link_wait_next[c] = (link_wait[c] && !answer[c]) || (lr_valid && lr_ready && link_pick[c]);
+      link_wait_next[c] = (link_wait[c] && !answer[c]) || link_pick[c];
+      positive_next[c] = issue_here[c] ? positive_issue[c] : positive_idle[c];
       if (create[c]) begin
-        eligible_next[c] = match_new == '0 && credit_new != '0;
+        eligible_next[c] = new_head && new_positive;
       end
       else begin
-        eligible_next[c] = valid_next[c] && wait_next[c] == '0
-                           && (abandon_next[c] ? !link_wait_next[c] : current_ok_next[c]
-                               && (handoff[c] ? !issue_count_zero : credit_next[c] != '0));
+        eligible_next[c] = valid[c] && !finish[c] && head_next[c]
+                           && (abandon_next[c] ? !link_wait_next[c] : current_ok_next[c] && positive_next[c]);
       end
     end
   end
@@ -449,10 +579,19 @@ module seg_sched_context
     end
   end
 
-  // Check one issue per bank and one active copy per destination
+  // Check one issue per bank, one head per destination and the link answers
+  logic [N-1:0] head_of;
+
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      head_of[c] = valid[c] && wait_on[c] == '0;
+    end
+  end
+
   single_bank: assert property (@(posedge clk) disable iff (rst) (rd_valid & (rd_valid - 4'd1)) == 4'd0);
   skip_reads_nothing: assert property (@(posedge clk) disable iff (rst) !(hq_skip && rd_valid != 4'd0));
+  issue_from_head: assert property (@(posedge clk) disable iff (rst) (grant & ~head_of) == '0);
   link_answer_expected: assert property (@(posedge clk) disable iff (rst)
-    !lrsp_valid || (valid[lrsp_tag] && link_wait[lrsp_tag]));
+    !answer_valid || (valid[answer_tag] && link_wait[answer_tag]));
 
 endmodule

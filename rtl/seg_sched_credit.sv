@@ -11,33 +11,32 @@ module seg_sched_credit
   input  logic [7:0] cr_dest,
   input  logic [CREDIT_WIDTH-1:0] credit_limit,
 
+  // Return pipeline: match stage, then apply stage
+  output logic [7:0] match_dest,
+  output logic return_valid,
+  output logic [7:0] return_dest,
+  output logic return_space,
+  input  logic return_accept,
+  input  logic return_to_array,
+
+  // Counts of destinations that lose their last context
   input  logic writeback_valid,
   input  logic [7:0] writeback_dest,
   input  logic [CREDIT_WIDTH-1:0] writeback_count,
-  input  logic issue_to_return,
-  input  logic return_in_context,
-  input  logic [CREDIT_WIDTH-1:0] return_context_count,
-
-  output logic [7:0] return_dest,
-  output logic return_accept,
 
   input  logic [7:0] read_dest,
   output logic [CREDIT_WIDTH-1:0] read_count,
+  input  logic load,
+  input  logic [7:0] load_dest,
 
   output logic credit_overflow
 );
 
-  // A counter is only current while its destination has no copy context. The
-  // head context of a destination holds the count and writes it back when it
-  // finishes, so the array takes at most one write-back and one return a cycle.
+  // The array only holds the count of a destination with no copy context. The
+  // contexts of a destination all carry its count, and the last one to finish
+  // writes it back through a one-entry buffer that every read bypasses.
   logic [DESTINATIONS-1:0][CREDIT_WIDTH-1:0] credit;
   logic [DESTINATIONS-1:0] loaded;
-
-  // Decode the three addresses
-  logic [DESTINATIONS-1:0] writeback_select;
-  logic [DESTINATIONS-1:0] return_select;
-  logic [DESTINATIONS-1:0] early_select;
-  logic [DESTINATIONS-1:0] read_select;
 
   function automatic logic [DESTINATIONS-1:0] decode(input logic [7:0] dest);
     logic [15:0] high;
@@ -51,87 +50,142 @@ module seg_sched_credit
     return select;
   endfunction
 
-  assign writeback_select = decode(writeback_dest);
-  assign return_select = decode(return_dest);
-  assign early_select = decode(cr_dest);
-  assign read_select = decode(read_dest);
+  // Write buffer
+  logic buffer_valid;
+  logic [7:0] buffer_dest;
+  logic [CREDIT_WIDTH-1:0] buffer_count;
 
-  // Read the counter of a new copy and the counter of the next return
-  logic [CREDIT_WIDTH-1:0] early_count;
-  logic [DESTINATIONS-1:0] read_gate;
-  logic [DESTINATIONS-1:0] early_gate;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid <= 1'b0;
+    end
+    else begin
+      buffer_valid <= writeback_valid;
+    end
+    if (writeback_valid) begin
+      buffer_dest <= writeback_dest;
+      buffer_count <= writeback_count;
+    end
+  end
 
-  assign read_gate = read_select & loaded;
-  assign early_gate = early_select & loaded;
+  // Read the array for the next candidate and for the next return
+  logic [DESTINATIONS-1:0] load_select;
+  logic [DESTINATIONS-1:0] match_select;
+  logic [CREDIT_WIDTH-1:0] load_array;
+  logic [CREDIT_WIDTH-1:0] match_array;
+
+  assign load_select = decode(load_dest) & loaded;
+  assign match_select = decode(match_dest) & loaded;
 
   always_comb begin
-    read_count = '0;
-    early_count = '0;
+    load_array = '0;
+    match_array = '0;
     for (int d = 0; d < DESTINATIONS; d++) begin
-      if (read_gate[d]) begin
-        read_count = read_count | credit[d];
+      if (load_select[d]) begin
+        load_array = load_array | credit[d];
       end
-      if (early_gate[d]) begin
-        early_count = early_count | credit[d];
+      if (match_select[d]) begin
+        match_array = match_array | credit[d];
       end
     end
   end
 
-  // Register the return once more, with its counter read a cycle ahead
-  // The read bypasses this cycle's writes, which land on the same edge.
-  logic return_valid;
+  // Register the return twice; the first stage reads its counter
+  logic match_valid;
   logic [CREDIT_WIDTH-1:0] stored_count;
-  logic return_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      match_valid <= 1'b0;
+      match_dest <= 8'd0;
       return_valid <= 1'b0;
       return_dest <= 8'd0;
     end
     else begin
-      return_valid <= cr_valid;
-      return_dest <= cr_dest;
+      match_valid <= cr_valid;
+      match_dest <= cr_dest;
+      return_valid <= match_valid;
+      return_dest <= match_dest;
     end
+    stored_count <= (buffer_valid && buffer_dest == match_dest) ? buffer_count : match_array;
   end
 
-  always_ff @(posedge clk) begin
-    if (writeback_valid && writeback_dest == cr_dest) begin
-      stored_count <= writeback_count;
+  // Bypass the writes that landed after the read
+  logic [CREDIT_WIDTH-1:0] return_count;
+  logic written_valid;
+  logic [7:0] written_dest;
+  logic [CREDIT_WIDTH-1:0] written_count;
+
+  always_comb begin
+    if (written_valid && written_dest == return_dest) begin
+      return_count = written_count;
     end
-    else if (return_write && return_dest == cr_dest) begin
-      stored_count <= stored_count + 1'b1;
+    else if (buffer_valid && buffer_dest == return_dest) begin
+      return_count = buffer_count;
     end
     else begin
-      stored_count <= early_count;
+      return_count = stored_count;
     end
   end
 
-  // Accept a return unless it leaves the counter above the limit
-  logic [CREDIT_WIDTH-1:0] return_count;
-
-  assign return_count = return_in_context ? return_context_count : stored_count;
-  assign return_accept = return_valid && (issue_to_return ? return_count <= credit_limit : return_count < credit_limit);
-  assign return_write = return_accept && !return_in_context;
+  assign return_space = return_count < credit_limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      written_valid <= 1'b0;
       credit_overflow <= 1'b0;
     end
     else begin
+      written_valid <= return_to_array;
       credit_overflow <= return_valid && !return_accept;
+    end
+    written_dest <= return_dest;
+    written_count <= return_count + 1'b1;
+  end
+
+  // Keep the candidate's count up to date while it waits for a context
+  // The count is read as the candidate is loaded and follows every array write
+  // after that, so the new copy never waits on the 256-way read.
+  function automatic logic [CREDIT_WIDTH-1:0] snoop(input logic [7:0] dest,
+                                                    input logic [CREDIT_WIDTH-1:0] count);
+    if (return_to_array && return_dest == dest) begin
+      return return_count + 1'b1;
+    end
+    else if (buffer_valid && buffer_dest == dest) begin
+      return buffer_count;
+    end
+    return count;
+  endfunction
+
+  logic [CREDIT_WIDTH-1:0] read_stored;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      read_stored <= snoop(load_dest, load_array);
+    end
+    else begin
+      read_stored <= snoop(read_dest, read_stored);
     end
   end
 
-  // Write back a finished destination, or count a return to an idle one
-  // The two never address the same counter, because a return to a destination
-  // with a context goes to the context.
+  assign read_count = (buffer_valid && buffer_dest == read_dest) ? buffer_count : read_stored;
+
+  // Count a return to an idle destination, or drain the buffer
+  // Both may address one counter: the return was counted on top of the
+  // buffered value, so it wins.
+  logic [DESTINATIONS-1:0] return_select;
+  logic [DESTINATIONS-1:0] buffer_select;
+
+  assign return_select = decode(return_dest);
+  assign buffer_select = decode(buffer_dest);
+
   always_ff @(posedge clk) begin
     for (int d = 0; d < DESTINATIONS; d++) begin
-      if (writeback_valid && writeback_select[d]) begin
-        credit[d] <= writeback_count;
+      if (return_to_array && return_select[d]) begin
+        credit[d] <= return_count + 1'b1;
       end
-      else if (return_write && return_select[d]) begin
-        credit[d] <= stored_count + 1'b1;
+      else if (buffer_valid && buffer_select[d]) begin
+        credit[d] <= buffer_count;
       end
     end
   end
@@ -141,14 +195,10 @@ module seg_sched_credit
       if (rst) begin
         loaded[d] <= 1'b0;
       end
-      else if ((writeback_valid && writeback_select[d]) || (return_write && return_select[d])) begin
+      else if ((return_to_array && return_select[d]) || (buffer_valid && buffer_select[d])) begin
         loaded[d] <= 1'b1;
       end
     end
   end
-
-  // Check that the two writes never meet
-  separate_writes: assert property (@(posedge clk) disable iff (rst)
-    !(writeback_valid && return_write && writeback_dest == return_dest));
 
 endmodule

@@ -29,12 +29,21 @@ module seg_sched_expand
   input  logic [1:0] field_start,
   input  logic [6:0] field_last_bytes,
 
+  // Destination enables
+  input  logic [DESTINATIONS-1:0] dest_enable,
+  input  logic en_valid,
+  input  logic [2:0] en_word,
+  input  logic [31:0] en_data,
+
   // One destination at a time
   output logic cand_valid,
   output logic cand_copy,
   output logic cand_end,
   output logic [3:0] cand_slot,
   output logic [7:0] cand_dest,
+  output logic cand_enabled,
+  output logic cand_load,
+  output logic [7:0] load_dest,
   output logic [7:0] cand_head,
   output logic [7:0] cand_cells,
   output logic [1:0] cand_start,
@@ -373,6 +382,25 @@ module seg_sched_expand
       cand_cells <= field_cells;
       cand_start <= field_start;
       cand_last_bytes <= field_last_bytes;
+    end
+  end
+
+  assign cand_load = cand_free && desc_valid;
+  assign load_dest = desc_dest;
+
+  // Look up the candidate's enable as it is loaded, and follow later writes
+  logic enabled_stored;
+  logic enable_write;
+
+  assign enable_write = en_valid && en_word == cand_dest[7:5];
+  assign cand_enabled = enable_write ? en_data[cand_dest[4:0]] : enabled_stored;
+
+  always_ff @(posedge clk) begin
+    if (cand_free && desc_valid) begin
+      enabled_stored <= dest_enable[desc_dest];
+    end
+    else begin
+      enabled_stored <= cand_enabled;
     end
   end
 

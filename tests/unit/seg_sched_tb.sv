@@ -417,7 +417,7 @@ module seg_sched_tb;
         d = initial_returns.pop_front();
         cr_valid <= 1'b1;
         cr_dest <= 8'(d);
-        credit[d]++;
+        if (credit[d] < int'(credit_limit)) credit[d]++;
       end
       else if (return_time.size() != 0 && return_time[0] <= cycle) begin
         int d;
@@ -654,6 +654,20 @@ module seg_sched_tb;
     $display("FIGURE issue_rate_pct %.2f (credit limit 2, returns after 30 cycles)", rate);
     credit_limit = 6'd8;
     return_delay = 9;
+
+    // Back-to-back returns to one destination, two above the limit each
+    start_phase("credit bursts", 0);
+    for (int d = 0; d < 64; d++) begin
+      for (int k = 0; k < int'(credit_limit) + 2; k++) initial_returns.push_back(d);
+    end
+    while (initial_returns.size() != 0) @(posedge clk);
+    repeat (8) @(posedge clk);
+    if (overflows != 128) fail($sformatf("%0d credit overflows counted, 128 expected", overflows));
+    overflows = 0;
+    run_sustained(1500, 1, 8, 16, 1'b0, rate);
+    check_drained();
+    if (overflows != 0) fail("credit overflow counted under traffic");
+    $display("FIGURE issue_rate_pct %.2f (1-8 cells, backlog, credits loaded in bursts)", rate);
 
     // Unicast, empty groups, drops, a long list and a list that never ends
     list_table[30] = DESC_EMPTY;
