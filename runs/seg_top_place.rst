@@ -20,56 +20,60 @@ Results
 Item                           Value
 =============================  ==========================
 Cells at first synthesis       54,238 own (estimate 14,000), 10,216 flip-flops, 411 clock gates
-Cells at the last synthesis    51,046 own, 10,253 flip-flops, 411 clock gates
+Cells at the last synthesis    53,054 own, 10,710 flip-flops, 414 clock gates
 Die                            357.804 x 298.080 um (1.20 to 1)
 West strip, east column        40.50 um, 47.63 um
-Utilization, placed            81.3% with the partitions, 54,521 cells, 938 SLVT (1.7%)
-Setup WNS, TNS (clk)           -1,060.5 ps, -2,188 ns, 3,421 endpoints below -47 ps
-Setup WNS (axi_clk)            +141.6 ps
-Scan flops                     10,253 of 10,253
+Utilization, placed            81.9% with the partitions, 58,150 cells, 2,899 SLVT (5.0%)
+Setup WNS, TNS (clk)           -1,168.6 ps, -806 ns, 3,493 endpoints below -47 ps
+Setup WNS (axi_clk)            +252.4 ps
+Scan flops                     10,710 of 10,710
 =============================  ==========================
 
-The worst path runs from the table-access register through the copy contexts and the credit array, back through the contexts and into a credit counter, through 24 gates and 15 buffers::
+The worst path runs from the expansion's candidate register through the credit array into a context's credit count, through 18 gates and 14 buffers, and ends on a 445 ps slew::
 
-  Startpoint: u_regs/tbl_table[1]$_SDFFE_PP0P_ (rising edge-triggered flip-flop clocked by clk)
-  Endpoint: u_sched/u_credit/credit[747]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
-       3   12.9  100.1   33.8  855.5 v u_sched/u_context/_14436_/Y (NOR2x2_ASAP7_75t_SL)
-       1    0.7   19.2   65.0  920.5 v u_sched/u_credit/_11769_/Y (AO32x1_ASAP7_75t_SL)
-       2    2.3   21.4   36.7 1066.8 v u_sched/u_credit/_17082_/Y (MAJx2_ASAP7_75t_L)
-      10    9.9   22.9   61.5 1163.3 v u_sched/u_context/_10488_/Y (BUFx6f_ASAP7_75t_SL)
-       1    5.6   38.8   64.5 1570.7 v u_sched/u_context/_11118_/Y (OR4x2_ASAP7_75t_SL)
-       5   14.5   26.0   66.2 1761.5 v u_sched/u_credit/wire1113/Y (BUFx12_ASAP7_75t_L)
-                             1948.6   data arrival time
-                            -1060.5   slack (VIOLATED)
+  Startpoint: u_sched/u_expand/cand_dest[3]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: u_sched/u_context/credit[1][22]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+       2    1.4  106.2  193.7  639.2 ^ u_sched/u_credit/_17533_/Y (NAND2x2_ASAP7_75t_SL)
+       1   10.4   78.1   69.1 1112.8 ^ u_sched/u_credit/_18160_/Y (AND4x2_ASAP7_75t_L)
+       1   27.6  148.2   82.7 1251.1 ^ u_sched/u_context/_11704_/Y (XNOR2x2_ASAP7_75t_SL)
+       1    4.5   33.3   79.9 1838.3 v u_sched/u_context/_13460_/Y (AO221x2_ASAP7_75t_SL)
+                 445.5  147.5 2026.9 v u_sched/u_context/credit[1][22]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                              -1168.6   slack (VIOLATED)
 
-Failing paths by start and end, worst slack of each group:
+Failing paths by start, worst slack of each group:
 
 =====================================================================  =========  ==========
 Start, end                                                             Endpoints  Worst (ps)
 =====================================================================  =========  ==========
-``u_regs/tbl_table``, ``u_sched/u_credit/credit`` and ``stored_count``      1,542      -1,061
-``u_regs/tbl_table``, ``u_sched/u_context/eligible`` and ``credit``           112      -1,038
-``u_regs/tbl_table``, ``u_sched/copies``, context state, clock gates          648        -518
-``u_sched/u_expand/cand_dest``, context state, ``copies``, ``expanded``       801        -511
-``u_sched/u_context/abandon``, ``u_alloc/cmd_addr`` and ``cmd_enable``         12        -502
-unnamed ``u_sched`` registers, ``u_alloc/free_blocks`` and ``free_map``       195        -329
-``u_regs/cmd_word``, ``u_regs/rsp_rdata`` and ``dest_enable``                  70        -303
-``u_reset_ctrl/core_rst``, registers in ``u_regs`` and ``u_sched``             40        -225
-``u_alloc/u_link`` SRAM, ``u_alloc/walk_final``                                 1         -95
+``u_sched/u_expand/cand_dest``, ``u_sched/u_context``                          92      -1,169
+``u_sched/u_context/valid``, ``u_sched/u_context``                             75      -1,093
+``u_sched/u_credit/return_valid``, ``u_context`` and ``u_credit``              22      -1,091
+``u_sched/limit``, ``u_context`` and ``u_credit``                              16      -1,015
+``u_sched/en_data``, ``u_credit``, ``u_context`` and ``done``                  81        -821
+``u_sched/en_word``, ``u_context``, ``u_expand`` and ``copies``               725        -605
+``u_reset_ctrl/core_rst``, ``u_regs/tbl_*`` and ``u_alloc/cmd_write``         140        -543
+``u_sched/u_expand/stage_valid`` and ``done``, ``u_sched/u_expand``            54        -531
+``u_sched/u_context/valid``, ``u_sched/u_credit``                           2,032        -471
+``u_sched/rst_local``, ``u_credit/loaded`` and ``u_expand``                    23        -323
+``u_regs/cmd_word``, ``u_regs/rsp_rdata``, ``dest_enable``, ``en_wr_data``    223        -322
+``u_alloc/queue_count``, ``u_alloc/free_blocks``                                9        -275
+``u_reset_ctrl/core_active``, ``in_ready`` (output)                             1        -114
 =====================================================================  =========  ==========
 
-These are logic depth in the RTL, not placement: repair on the worst endpoint took the slack from -1,736 ps to -1,061 ps, and repair on every endpoint ran for over 20 minutes without passing -1,943 ps on an earlier netlist.
+These are logic depth in the RTL, not placement: repair on the worst endpoint took the slack from -1,673 ps to -1,169 ps, and on an earlier netlist repair on every endpoint ran for over 20 minutes without passing -1,943 ps.
+On the netlist before the last RTL changes the worst group ran from ``u_regs/tbl_table`` through the contexts and the credit array to ``u_sched/u_credit/credit`` (1,542 endpoints, -1,061 ps).
 
 Run notes
 ---------
 
 Timing-driven global placement rebuffered about 500 nets a minute at the top and would have taken over an hour, virtual or not, so the top is placed without timing and repaired in the place stage.
-Repair there works on the worst endpoint for at most 500 moves (9 minutes), because repair of all 3,000 failing endpoints had not finished its first pass in 15 minutes.
+Repair there works on the worst endpoint for at most 500 moves (9 to 14 minutes), because repair of all 3,000 failing endpoints had not finished its first pass in 15 minutes.
 
 The first grid joined the M2 rails to M6, which runs parallel to them, so pdngen stopped with ``PDN-0179``.
 Via stacks from M2 to M7 then collided with the other net's M6 straps, which left every tenth rail pair open.
 The rails now reach M6 through M5 straps in the top's regions, as inside the partitions.
 
-The channel rows hold repeaters for the buses that cross the banks, but global placement also fills them with scheduler logic, which will crowd the buses there once they are routed.
+The channel rows hold repeaters for the buses that cross the banks, and global placement first filled them with scheduler logic.
+Soft blockages over the channels now keep it out and leave them to repair buffers.
 
 Not checked here: hold (no clock tree yet), routing congestion, paths inside the partitions (flat timing), and the SRAM models, which are typical only.

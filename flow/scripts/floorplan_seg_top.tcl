@@ -58,6 +58,15 @@ set column_x [expr { $east_x + $bank_width + $channel }]
 set top [expr { $core_margin + $core_height }]
 place_fixed $edit $column_x [expr { $top - $edit_height }] R0
 
+# Leave the channels to repeaters and pipeline registers of the buses that cross them
+# Soft blockages keep global placement out, and let repair buffers in.
+set channel_left [expr { $west_x + $bank_width }]
+set channel_low [expr { $south_y + $bank_height }]
+set bank_right [expr { $east_x + $bank_width }]
+create_blockage -soft -region [list $channel_left $core_margin $east_x $top]
+create_blockage -soft -region [list $west_x $channel_low $bank_right $north_y]
+create_blockage -soft -region [list $bank_right $core_margin $column_x $top]
+
 # Place the link SRAM beside u_bank3, its pins facing the scheduler to the east
 place_fixed $link [snap [expr { $column_x + $macro_halo }] $site_width] \
   [snap [expr { $south_y + ($bank_height - $link_height) / 2.0 }] $row_pair] MY
