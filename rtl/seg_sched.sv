@@ -109,7 +109,6 @@ module seg_sched
   logic [S-1:0] expanded;
   logic [S-1:0] any_copy;
   logic [S-1:0] drop;
-  logic [S-1:0] freeing;
   logic [4:0] copies [S];
   logic [7:0] head [S];
   logic [7:0] tail [S];
@@ -383,6 +382,11 @@ module seg_sched
   end
 
   // Count live copies per packet
+  // A slot is cleared as its free is chosen, when no copy is left, so a new
+  // packet finds it clean and the take stays off this logic.
+  logic free_load;
+  logic [3:0] free_index;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < S; s++) begin
       if (rst_local) begin
@@ -390,8 +394,7 @@ module seg_sched
         expanded[s] <= 1'b0;
         any_copy[s] <= 1'b0;
       end
-      else if (take && take_slot == 4'(s)) begin
-        copies[s] <= '0;
+      else if (free_load && free_index == 4'(s)) begin
         expanded[s] <= 1'b0;
         any_copy[s] <= 1'b0;
       end
@@ -420,11 +423,9 @@ module seg_sched
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
-      free_ready[s] = busy[s] && expanded[s] && copies[s] == '0 && !freeing[s];
+      free_ready[s] = busy[s] && expanded[s] && copies[s] == '0;
     end
   end
-
-  logic [3:0] free_index;
 
   assign free_pick = free_ready & ~(free_ready - 1'b1);
 
@@ -437,23 +438,16 @@ module seg_sched
     end
   end
 
+  assign free_load = (!fr_valid || fr_ready) && free_ready != '0;
+
   always_ff @(posedge clk) begin
     if (rst_local) begin
       fr_valid <= 1'b0;
       fr_slot <= '0;
-      freeing <= '0;
     end
-    else begin
-      if (release_slot) begin
-        freeing[fr_slot] <= 1'b0;
-      end
-      if (!fr_valid || fr_ready) begin
-        fr_valid <= free_ready != '0;
-        fr_slot <= free_index;
-        if (free_ready != '0) begin
-          freeing[free_index] <= 1'b1;
-        end
-      end
+    else if (!fr_valid || fr_ready) begin
+      fr_valid <= free_ready != '0;
+      fr_slot <= free_index;
     end
   end
 

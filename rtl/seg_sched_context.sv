@@ -107,23 +107,26 @@ module seg_sched_context
   logic [N-1:0] request;
   logic [N-1:0] above;
   logic [N-1:0] request_above;
+  logic [N-1:0] choice;
   logic [N-1:0] grant;
   logic granted;
 
   logic [N-1:0] disable_hit;
 
-  // Hold back a copy whose destination is being disabled
-  assign request = withhold ? '0 : eligible & ~disable_hit;
+  assign request = withhold ? '0 : eligible;
   assign request_above = request & above;
-  assign grant = (request_above != '0) ? lowest(request_above) : lowest(request);
-  assign granted = request != '0;
+  assign choice = (request_above != '0) ? lowest(request_above) : lowest(request);
+
+  // Drop a choice whose destination is being disabled, leaving the cycle unused
+  assign grant = choice & ~disable_hit;
+  assign granted = request != '0 && (choice & disable_hit) == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       above <= '0;
     end
-    else if (granted) begin
-      above <= ~((grant << 1) - 1'b1) & ~grant;
+    else if (request != '0) begin
+      above <= ~((choice << 1) - 1'b1) & ~choice;
     end
   end
 
@@ -233,7 +236,7 @@ module seg_sched_context
       if (return_hit[c] && credit[c] < credit_limit) begin
         count_idle[c] = credit[c] + 1'b1;
       end
-      positive_issue[c] = count_issue[c] != '0 && !(credit[c] == '0 && !return_hit[c]);
+      positive_issue[c] = credit[c] != '0 && count_issue[c] != '0;
       positive_idle[c] = count_idle[c] != '0;
       credit_next[c] = issue_here[c] ? count_issue[c] : count_idle[c];
     end

@@ -34,7 +34,8 @@ module seg_sched_credit
 
   // The array only holds the count of a destination with no copy context. The
   // contexts of a destination all carry its count, and the last one to finish
-  // writes it back through a one-entry buffer that every read bypasses.
+  // writes it back through a one-entry buffer that every read bypasses. A
+  // return to an idle destination is written a cycle late in the same way.
   logic [DESTINATIONS-1:0][CREDIT_WIDTH-1:0] credit;
   logic [DESTINATIONS-1:0] loaded;
 
@@ -73,6 +74,21 @@ module seg_sched_credit
   logic [DESTINATIONS-1:0] match_select;
   logic [CREDIT_WIDTH-1:0] load_array;
   logic [CREDIT_WIDTH-1:0] match_array;
+  logic written_valid;
+  logic [7:0] written_dest;
+  logic [CREDIT_WIDTH-1:0] written_count;
+
+  // Bypass both pending writes, which never hold the same destination
+  function automatic logic [CREDIT_WIDTH-1:0] pending(input logic [7:0] dest,
+                                                      input logic [CREDIT_WIDTH-1:0] count);
+    if (written_valid && written_dest == dest) begin
+      return written_count;
+    end
+    else if (buffer_valid && buffer_dest == dest) begin
+      return buffer_count;
+    end
+    return count;
+  endfunction
 
   assign load_select = decode(load_dest) & loaded;
   assign match_select = decode(match_dest) & loaded;
@@ -107,26 +123,13 @@ module seg_sched_credit
       return_valid <= match_valid;
       return_dest <= match_dest;
     end
-    stored_count <= (buffer_valid && buffer_dest == match_dest) ? buffer_count : match_array;
+    stored_count <= pending(match_dest, match_array);
   end
 
-  // Bypass the writes that landed after the read
+  // Bypass the writes still pending
   logic [CREDIT_WIDTH-1:0] return_count;
-  logic written_valid;
-  logic [7:0] written_dest;
-  logic [CREDIT_WIDTH-1:0] written_count;
 
-  always_comb begin
-    if (written_valid && written_dest == return_dest) begin
-      return_count = written_count;
-    end
-    else if (buffer_valid && buffer_dest == return_dest) begin
-      return_count = buffer_count;
-    end
-    else begin
-      return_count = stored_count;
-    end
-  end
+  assign return_count = pending(return_dest, stored_count);
 
   assign return_space = return_count < credit_limit;
 
@@ -146,45 +149,32 @@ module seg_sched_credit
   // Keep the candidate's count up to date while it waits for a context
   // The count is read as the candidate is loaded and follows every array write
   // after that, so the new copy never waits on the 256-way read.
-  function automatic logic [CREDIT_WIDTH-1:0] snoop(input logic [7:0] dest,
-                                                    input logic [CREDIT_WIDTH-1:0] count);
-    if (return_to_array && return_dest == dest) begin
-      return return_count + 1'b1;
-    end
-    else if (buffer_valid && buffer_dest == dest) begin
-      return buffer_count;
-    end
-    return count;
-  endfunction
-
   logic [CREDIT_WIDTH-1:0] read_stored;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      read_stored <= snoop(load_dest, load_array);
+      read_stored <= pending(load_dest, load_array);
     end
     else begin
-      read_stored <= snoop(read_dest, read_stored);
+      read_stored <= pending(read_dest, read_stored);
     end
   end
 
-  assign read_count = (buffer_valid && buffer_dest == read_dest) ? buffer_count : read_stored;
+  assign read_count = pending(read_dest, read_stored);
 
-  // Count a return to an idle destination, or drain the buffer
-  // Both may address one counter: the return was counted on top of the
-  // buffered value, so it wins.
-  logic [DESTINATIONS-1:0] return_select;
+  // Drain the returns and write-backs into the array
+  logic [DESTINATIONS-1:0] written_select;
   logic [DESTINATIONS-1:0] buffer_select;
 
-  assign return_select = decode(return_dest);
-  assign buffer_select = decode(buffer_dest);
+  assign written_select = written_valid ? decode(written_dest) : '0;
+  assign buffer_select = buffer_valid ? decode(buffer_dest) : '0;
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < DESTINATIONS; d++) begin
-      if (return_to_array && return_select[d]) begin
-        credit[d] <= return_count + 1'b1;
+      if (written_select[d]) begin
+        credit[d] <= written_count;
       end
-      else if (buffer_valid && buffer_select[d]) begin
+      else if (buffer_select[d]) begin
         credit[d] <= buffer_count;
       end
     end
@@ -195,10 +185,13 @@ module seg_sched_credit
       if (rst) begin
         loaded[d] <= 1'b0;
       end
-      else if ((return_to_array && return_select[d]) || (buffer_valid && buffer_select[d])) begin
+      else if (written_select[d] || buffer_select[d]) begin
         loaded[d] <= 1'b1;
       end
     end
   end
+
+  separate_writes: assert property (@(posedge clk) disable iff (rst)
+    !(written_valid && buffer_valid && written_dest == buffer_dest));
 
 endmodule
