@@ -34,6 +34,14 @@ module seg_alloc
   output logic [8:0] free_blocks
 );
 
+  // Repeat the core reset inside the allocator, which sits in the east column far from the reset controller
+  // It acts one cycle later than the other units, when every request into the allocator is already idle.
+  logic local_rst;
+
+  always_ff @(posedge clk) begin
+    local_rst <= rst;
+  end
+
   localparam int QUEUE_DEPTH = 4;
   localparam int GROUPS = 16;
   localparam int GROUP_SIZE = BLOCKS / GROUPS;
@@ -78,7 +86,7 @@ module seg_alloc
   assign walk_grant = walk_request && !lw_valid && !lr_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       cmd_enable <= 1'b0;
       cmd_write <= 1'b0;
       cmd_link_read <= 1'b0;
@@ -118,7 +126,7 @@ module seg_alloc
 
   // Track the read through the macro
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       data_link_read <= 1'b0;
       data_walk_read <= 1'b0;
     end
@@ -131,7 +139,7 @@ module seg_alloc
 
   // Register the link read answer
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       lrsp_valid <= 1'b0;
     end
     else begin
@@ -154,7 +162,7 @@ module seg_alloc
   assign walk_end = link_rdata[7:0] == walk_tail;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       walk_busy <= 1'b0;
       walk_request <= 1'b0;
       walk_final <= 1'b0;
@@ -210,7 +218,7 @@ module seg_alloc
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       search_valid <= 1'b0;
       search_group <= 4'd0;
     end
@@ -241,7 +249,7 @@ module seg_alloc
 
   // Update the free map
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       free_map <= '1;
     end
     else begin
@@ -264,7 +272,7 @@ module seg_alloc
   assign push_slot = queue_count - 3'(pop);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
       queue_count <= 3'd0;
     end
     else begin
@@ -286,13 +294,20 @@ module seg_alloc
   assign blk_valid = queue_count != 3'd0;
   assign blk_id = queue_block[0];
 
-  // Count free blocks, queued ones included
+  // Count free blocks, queued ones included, from registered events, since the count only feeds STATUS
+  logic count_free;
+  logic count_pop;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_rst) begin
+      count_free <= 1'b0;
+      count_pop <= 1'b0;
       free_blocks <= 9'(BLOCKS);
     end
     else begin
-      free_blocks <= free_blocks + 9'(free_valid) - 9'(pop);
+      count_free <= free_valid;
+      count_pop <= pop;
+      free_blocks <= free_blocks + 9'(count_free) - 9'(count_pop);
     end
   end
 
@@ -308,16 +323,16 @@ module seg_alloc
     end
   end
 
-  free_not_free: assert property (@(posedge clk) disable iff (rst)
+  free_not_free: assert property (@(posedge clk) disable iff (local_rst)
     !free_valid || (!free_map[free_block] && !free_queued));
 
-  take_is_free: assert property (@(posedge clk) disable iff (rst)
+  take_is_free: assert property (@(posedge clk) disable iff (local_rst)
     !blk_take || (blk_valid && !free_map[blk_id]));
 
-  pick_is_free: assert property (@(posedge clk) disable iff (rst)
+  pick_is_free: assert property (@(posedge clk) disable iff (local_rst)
     !pick_valid || free_map[pick_block]);
 
-  single_free: assert property (@(posedge clk) disable iff (rst)
+  single_free: assert property (@(posedge clk) disable iff (local_rst)
     !(fr_take && data_walk_read) && !(fr_take && walk_final) && !(data_walk_read && walk_final));
 
 endmodule

@@ -33,7 +33,14 @@ module seg_ingress
   logic ready_q;
   logic [BEAT_BITS-1:0] port_beat;
 
-  assign in_ready = ready_q & accept;
+  // Register the accept enable beside the port, so in_ready comes from two local registers
+  logic accept_q;
+
+  always_ff @(posedge clk) begin
+    accept_q <= accept;
+  end
+
+  assign in_ready = ready_q & accept_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

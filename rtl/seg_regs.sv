@@ -348,7 +348,7 @@ module seg_regs
   assign tbl_start = write_ok && cmd_word == WORD_TBL_CTRL;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       table_busy <= 1'b0;
       tbl_valid <= 1'b0;
       tbl_table_reg <= 2'd0;

@@ -87,7 +87,7 @@ module seg_top
   logic [31:0] cell_tag;
   logic runt_beat;
 
-  assign accept = core_active & ingress_enable;
+  assign accept = core_active_next & ingress_enable;
 
   seg_ingress u_ingress (
     .clk        (clk),

@@ -74,6 +74,15 @@ module seg_alloc_tb;
     errors++;
   endtask
 
+  // free_blocks counts registered take and free events, so it trails the bench's own count by two cycles
+  int count_history [3];
+
+  always @(posedge clk) begin
+    count_history[2] <= count_history[1];
+    count_history[1] <= count_history[0];
+    count_history[0] <= free_count_model();
+  end
+
   function automatic int free_count_model();
     int count = 0;
     for (int b = 0; b < 256; b++) begin
@@ -294,7 +303,7 @@ module seg_alloc_tb;
   endtask
 
   task automatic check_count(input string phase);
-    @(negedge clk);
+    repeat (3) @(negedge clk);
     if (int'(free_blocks) != free_count_model()) begin
       fail($sformatf("%s: free_blocks %0d, bench counts %0d", phase, free_blocks, free_count_model()));
     end
@@ -306,6 +315,7 @@ module seg_alloc_tb;
     repeat (3) @(posedge clk);
     @(negedge clk);
     rst = 0;
+    @(negedge clk);
 
     // Reset state
     if (free_blocks != 9'd256) begin
@@ -418,8 +428,8 @@ module seg_alloc_tb;
       end
       wait_cycles(2500);
       @(negedge clk);
-      if (int'(free_blocks) > free_count_model()) begin
-        fail($sformatf("round %0d: free_blocks %0d above the bench count %0d", round, free_blocks, free_count_model()));
+      if (int'(free_blocks) > count_history[1]) begin
+        fail($sformatf("round %0d: free_blocks %0d above the bench count %0d two cycles earlier", round, free_blocks, count_history[1]));
       end
       $display("seg_alloc_tb: round %0d, %0d blocks taken, %0d free, %0d link answers",
         round, seg_taken, free_blocks, lr_checked);
@@ -450,6 +460,8 @@ module seg_alloc_tb;
     rst = 1;
     @(negedge clk);
     rst = 0;
+    // The allocator's own copy of the reset acts one cycle later
+    @(negedge clk);
     for (int b = 0; b < 256; b++) begin
       allocated[b] = 0;
     end

@@ -125,14 +125,21 @@ module seg_ingress_tb;
     end
   end
 
+  // The ingress registers accept beside the port
+  logic accept_seen = 1'b0;
+
+  always @(posedge clk) begin
+    accept_seen <= accept;
+  end
+
   always @(negedge clk) begin
     if (!rst) begin
       if (in_valid && in_ready) begin
         accepted_beats++;
         model_beat(in_data, in_sop, in_eop, in_empty, in_tag);
       end
-      if (!accept && in_ready) begin
-        fail("in_ready high while accept is low");
+      if (!accept_seen && in_ready) begin
+        fail("in_ready high while accept was low at the last edge");
       end
       if (runt_beat) begin
         seen_runts++;
