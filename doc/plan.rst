@@ -176,11 +176,13 @@ Partition outlines are sized for 53% utilization, counted as standard cells and 
 Partition    SRAM area (um2)  Cell area, est. (um2)   Core at 53%       Planned outline (um)
 ===========  ===============  ======================  ================  ====================
 seg_bank     6,320            2,600                   16,830 um2        120 x 140
-seg_edit     3,090            2,700                   10,920 um2        80 x 140
+seg_edit     3,090            2,700                   10,920 um2        80 x 140 (planned)
 ===========  ===============  ======================  ================  ====================
 
 The cell areas are estimates from the planned counts.
 The flow recomputes each outline from the synthesized area at 53%, and the run records give the figures it used.
+The edit partition synthesizes to about 3,400 cells (612 um2), far below its estimate, so 53% is reached only with an outline exactly as wide as its two SRAM columns and their channel: 47.6 x 155.5 um.
+The east column of the top is then about 48 um wide instead of 82 um, and the bank at a write-buffer depth of 3 comes to 121.9 x 142.0 um.
 The die is about 370 x 308 um (1.2:1), re-derived from the partition outlines, the 12 um channels and the top strips.
 
 Floorplan
@@ -190,7 +192,7 @@ Data enters on the west edge and leaves on the east edge, so the floorplan follo
 
 * West strip, about 26 um wide: ingress registers, segmenter and the write-bus launch registers, with the AXI-Lite engine and the reset synchronizers at its north end under the AXI pins.
 * Bank array, 2 x 2 with 12 um channels: ``u_bank0`` north-west, ``u_bank1`` north-east, ``u_bank2`` south-west, ``u_bank3`` south-east. North banks are placed R0 and south banks MX, so every bank has its write port on the west, its read port on the east and its clock and scan pins on the central channel.
-* East column, about 82 um wide: ``u_edit`` beside ``u_bank1``, and the scheduler, allocator, link table, credit registers and merge beside ``u_bank3``, with the egress and credit pins on the east edge.
+* East column, about 48 um wide (82 um in the first plan, before the edit partition's size was known): ``u_edit`` beside ``u_bank1``, and the scheduler, allocator, link table, credit registers and merge beside ``u_bank3``, with the egress and credit pins on the east edge.
 
 Inside a bank the SRAMs form a row along the north edge in mirrored pairs whose pins face a shared channel, and a logic band runs from the west pins to the east pins below them.
 Inside the edit partition the SRAMs form two columns whose pins face a shared channel opening to the logic, and all pins are on the south edge, facing the scheduler and the merge.

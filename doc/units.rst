@@ -100,7 +100,7 @@ Port registers, a two-entry skid buffer behind a registered ready, and cell asse
      - the top's ingress port (interface document)
    * - ``accept``
      - in
-     - ``core_active`` and CONTROL.INGRESS_ENABLE, registered; in_ready = ready register AND accept
+     - ``core_active_next`` AND CONTROL.INGRESS_ENABLE; the ingress registers it beside the port, and ``in_ready`` is the AND of that register and the ready register
    * - ``cell_valid``
      - out
      - a cell or an abort marker is offered
@@ -239,6 +239,8 @@ Allocator (``seg_alloc``)
 One SRAM port (``seg_sram_256x32``, next block in bits 7:0) serves link writes, link reads and free walks, in that order of priority.
 A free walk frees ``head``, then reads ``link[b]`` for each block until it reaches ``tail``. When ``head`` equals ``tail`` it needs no read.
 After reset every block is free.
+The allocator repeats the core reset in a register of its own, so it leaves reset one cycle after the other units, while every request into it is still idle.
+``free_blocks`` counts registered take and free events, so it trails the queue by two cycles.
 
 Scheduler (``seg_sched``)
 -------------------------
