@@ -123,6 +123,19 @@ $(1)-image: build/$(1)/place.odb
 	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/image.log flow/scripts/image.tcl
 	klayout -zz -r flow/scripts/image.py -rd boxes=build/$(1)/place_boxes.txt -rd png=runs/$(1)_place.png
 
+# Scan chains stitched by location on the placed database, and their shift simulation
+build/$(1)/scan_stitch.sum: build/$(1)/place.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/place.odb flow/scripts/scan_stitch.tcl flow/scripts/load.tcl flow/scripts/floorplan.tcl,)
+
+build/$(1)/scan_stitch.odb: build/$(1)/scan_stitch.sum
+	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/scan_stitch.log flow/scripts/scan_stitch.tcl
+
+.PHONY: $(1)-scan_stitch $(1)-scan_sim
+$(1)-scan_stitch: build/$(1)/scan_stitch.odb
+
+$(1)-scan_sim: build/$(1)/scan_stitch.odb
+	bash tests/scan/run_scan_shift.sh $(1)
+
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
@@ -136,3 +149,9 @@ ci-bank:
 	@test -f constraints/seg_bank_func.sdc || { echo "ci-bank: constraints/seg_bank_func.sdc is missing"; exit 1; }
 	$(MAKE) --no-print-directory -f flow/flow.mk build/seg_bank/global_place.odb
 	$(call flow_stage_env,seg_bank) STAGE=global_place flow/scripts/run_stage.sh build/seg_bank/ci_check.log flow/scripts/check_floorplan.tcl
+
+# The top's black boxes take their ports from the stitched partitions
+seg_top-scan_sim: build/seg_bank/scan_stitch.odb build/seg_edit/scan_stitch.odb
+
+.PHONY: scan-sim
+scan-sim: $(foreach level,$(FLOW_LEVELS),$(level)-scan_sim)
