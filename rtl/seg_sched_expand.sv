@@ -389,18 +389,20 @@ module seg_sched_expand
   assign load_dest = desc_dest;
 
   // Look up the candidate's enable as it is loaded, and follow later writes
-  logic enabled_stored;
-  logic enable_write;
+  // The registered enables lag the write port by a cycle, so a write in this
+  // cycle overrides the lookup.
+  logic [7:0] enable_dest;
+  logic enable_kept;
 
-  assign enable_write = en_valid && en_word == cand_dest[7:5];
-  assign cand_enabled = enable_write ? en_data[cand_dest[4:0]] : enabled_stored;
+  assign enable_dest = cand_load ? desc_dest : cand_dest;
+  assign enable_kept = cand_load ? dest_enable[desc_dest] : cand_enabled;
 
   always_ff @(posedge clk) begin
-    if (cand_free && desc_valid) begin
-      enabled_stored <= dest_enable[desc_dest];
+    if (en_valid && en_word == enable_dest[7:5]) begin
+      cand_enabled <= en_data[enable_dest[4:0]];
     end
     else begin
-      enabled_stored <= cand_enabled;
+      cand_enabled <= enable_kept;
     end
   end
 
