@@ -297,6 +297,10 @@ Packet slots, multicast expansion, copy contexts, credits and the issue register
      - pulses for the counters
 
 A template or sequence-number access is placed on ``cfg_*`` in a cycle with no issue (``hq_valid`` low), at most two cycles after ``tbl_valid`` rises.
+In practice the scheduler registers the request and withholds the issue of the next cycle, so ``cfg_valid`` and ``tbl_taken`` rise together exactly two cycles after ``tbl_valid``.
+The scheduler registers its inputs (reset, CREDIT_LIMIT, DEST_ENABLE and its writes, table requests, link answers and packet descriptors), and ``lr_*``, ``fr_*`` and ``tbl_taken`` come straight from registers.
+The ``lr_*`` register is refilled only once it is empty, so a link read can be requested every second cycle at most.
+A credit return is matched against the 16 contexts one cycle ahead, and the counts of idle destinations are written back to the 256-entry array through registers that every read bypasses.
 A copy-list access is placed in a cycle with no lookup, once no lookup is in flight and before the next packet's first lookup,
 so each packet's expansion sees the old or the new descriptor, never a mixture.
 
