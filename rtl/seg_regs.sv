@@ -296,6 +296,23 @@ module seg_regs
     end
   end
 
+  // Hold the answer for one cycle in a register of its own
+  // The read select sits beside the scheduler and the engine beside the AXI pins, so the route between them gets a cycle.
+  logic        answer_valid;
+  logic        answer_error;
+  logic [31:0] answer_data;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      answer_valid <= 1'b0;
+    end
+    else begin
+      answer_valid <= cmd_valid;
+    end
+    answer_error <= refused;
+    answer_data <= (cmd_write || refused) ? 32'd0 : read_data;
+  end
+
   // Answer the engine
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -303,10 +320,10 @@ module seg_regs
       rsp_error <= 1'b0;
       rsp_rdata <= 32'd0;
     end
-    else if (cmd_valid) begin
+    else if (answer_valid) begin
       rsp_toggle <= !rsp_toggle;
-      rsp_error <= refused;
-      rsp_rdata <= (cmd_write || refused) ? 32'd0 : read_data;
+      rsp_error <= answer_error;
+      rsp_rdata <= answer_data;
     end
   end
 
