@@ -19,12 +19,12 @@ estimate_parasitics -placement
 report_slack repair_design
 
 # Repair setup, now allowing SLVT where a path needs it
-# The top's worst paths are dozens of levels too deep for repair to close, and
-# repair on all its 3,000 failing endpoints ran for hours, so there it works on
-# the worst endpoint for a bounded number of moves.
+# Repair on all of the top's failing endpoints ran for hours on the first
+# scheduler, so at the top it works on every failing endpoint for a bounded
+# number of moves.
 unset_dont_use {*_ASAP7_75t_SL}
 set_flow_dont_use
-set effort [expr { $level == "seg_top" ? {-repair_tns 0 -max_iterations 500} : {-repair_tns 100} }]
+set effort [expr { $level == "seg_top" ? {-repair_tns 100 -max_iterations 1000} : {-repair_tns 100} }]
 repair_timing -setup -setup_margin 5 {*}$effort
 detailed_placement -max_displacement {500 400}
 optimize_mirroring
