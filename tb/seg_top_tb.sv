@@ -993,6 +993,26 @@ module seg_top_tb;
       end
     endtask
 
+    // Every destination takes exactly its limit with its returns held, so no credit was lost or gained
+    task automatic check_credit_levels(input int dests[$]);
+      int taken_before [$];
+      note("credit levels: returns held, one packet longer than the limit to each destination");
+      foreach (dests[i]) begin
+        hold[dests[i]] = 1;
+        taken_before.push_back(received[dests[i]]);
+      end
+      foreach (dests[i])
+        void'(send_packet(32'(dests[i]), 64 * (credit_limit + 2)));
+      repeat (40 * (credit_limit + 2) + 400) @(negedge clk);
+      foreach (dests[i])
+        if (received[dests[i]] - taken_before[i] != credit_limit)
+          fail($sformatf("destination %0d took %0d cells with its returns held, expected its limit of %0d",
+                         dests[i], received[dests[i]] - taken_before[i], credit_limit));
+      foreach (dests[i])
+        release_held(dests[i]);
+      drain(15000);
+    endtask
+
     // Packet sizes: 1 to 8 cells, one cell, or the longest packet of 144 cells
     task automatic run_sustained(input int size_kind);
       int dests [$];
@@ -1031,6 +1051,7 @@ module seg_top_tb;
       if (copy_pct < 99.0 || ingress_pct < 99.0)
         fail($sformatf("rates below 99%%: copies %0.1f%%, beats %0.1f%%", copy_pct, ingress_pct));
       drain(20000);
+      check_credit_levels(dests);
       check_counters(0);
       check_sequences(dests);
     endtask
@@ -1797,6 +1818,7 @@ module seg_top_tb;
       note("releasing the starved destination");
       release_held(dests[3]);
       drain(15000);
+      check_credit_levels(dests);
       check_counters(0);
       check_sequences(dests);
     endtask
