@@ -16,18 +16,27 @@ The west strip holds the ingress, segmenter and AXI logic, and its width follows
 Results
 -------
 
-=============================  ==========================
-Item                           Value
-=============================  ==========================
-Cells at first synthesis       54,238 own (estimate 14,000), 10,216 flip-flops, 411 clock gates
-Cells at the last synthesis    53,054 own, 10,710 flip-flops, 414 clock gates
-Die                            357.804 x 298.080 um (1.20 to 1)
-West strip, east column        40.50 um, 47.63 um
-Utilization, placed            81.9% with the partitions, 58,150 cells, 2,899 SLVT (5.0%)
-Setup WNS, TNS (clk)           -1,168.6 ps, -806 ns, 3,493 endpoints below -47 ps
-Setup WNS (axi_clk)            +252.4 ps
-Scan flops                     10,710 of 10,710
-=============================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``Cells at first synthesis``
+     - 54,238 own (estimate 14,000), 10,216 flip-flops, 411 clock gates
+   * - ``Cells at the last synthesis``
+     - 53,054 own, 10,710 flip-flops, 414 clock gates
+   * - ``Die``
+     - 357.804 x 298.080 um (1.20 to 1)
+   * - ``West strip``, ``east column``
+     - 40.50 um, 47.63 um
+   * - ``Utilization``, ``placed``
+     - 81.9% with the partitions, 58,150 cells, 2,899 SLVT (5.0%)
+   * - ``Setup WNS``, ``TNS (clk)``
+     - -1,168.6 ps, -806 ns, 3,493 endpoints below -47 ps
+   * - ``Setup WNS (axi_clk)``
+     - +252.4 ps
+   * - ``Scan flops``
+     - 10,710 of 10,710
 
 The worst path runs from the expansion's candidate register through the credit array into a context's credit count, through 18 gates and 14 buffers, and ends on a 445 ps slew::
 
@@ -42,23 +51,51 @@ The worst path runs from the expansion's candidate register through the credit a
 
 Failing paths by start, worst slack of each group:
 
-=====================================================================  =========  ==========
-Start, end                                                             Endpoints  Worst (ps)
-=====================================================================  =========  ==========
-``u_sched/u_expand/cand_dest``, ``u_sched/u_context``                          92      -1,169
-``u_sched/u_context/valid``, ``u_sched/u_context``                             75      -1,093
-``u_sched/u_credit/return_valid``, ``u_context`` and ``u_credit``              22      -1,091
-``u_sched/limit``, ``u_context`` and ``u_credit``                              16      -1,015
-``u_sched/en_data``, ``u_credit``, ``u_context`` and ``done``                  81        -821
-``u_sched/en_word``, ``u_context``, ``u_expand`` and ``copies``               725        -605
-``u_reset_ctrl/core_rst``, ``u_regs/tbl_*`` and ``u_alloc/cmd_write``         140        -543
-``u_sched/u_expand/stage_valid`` and ``done``, ``u_sched/u_expand``            54        -531
-``u_sched/u_context/valid``, ``u_sched/u_credit``                           2,032        -471
-``u_sched/rst_local``, ``u_credit/loaded`` and ``u_expand``                    23        -323
-``u_regs/cmd_word``, ``u_regs/rsp_rdata``, ``dest_enable``, ``en_wr_data``    223        -322
-``u_alloc/queue_count``, ``u_alloc/free_blocks``                                9        -275
-``u_reset_ctrl/core_active``, ``in_ready`` (output)                             1        -114
-=====================================================================  =========  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - Start, end
+     - Endpoints
+     - Worst (ps)
+   * - ````u_sched/u_expand/cand_dest````, ````u_sched/u_context````
+     - 92
+     - -1,169
+   * - ````u_sched/u_context/valid````, ````u_sched/u_context````
+     - 75
+     - -1,093
+   * - ````u_sched/u_credit/return_valid````, ````u_context`` and ``u_credit````
+     - 22
+     - -1,091
+   * - ````u_sched/limit````, ````u_context`` and ``u_credit````
+     - 16
+     - -1,015
+   * - ````u_sched/en_data````, ````u_credit````, ````u_context`` and ``done````
+     - 81
+     - -821
+   * - ````u_sched/en_word````, ````u_context````, ````u_expand`` and ``copies````
+     - 725
+     - -605
+   * - ````u_reset_ctrl/core_rst````, ````u_regs/tbl_*`` and ``u_alloc/cmd_write````
+     - 140
+     - -543
+   * - ````u_sched/u_expand/stage_valid`` and ``done````, ````u_sched/u_expand````
+     - 54
+     - -531
+   * - ````u_sched/u_context/valid````, ````u_sched/u_credit````
+     - 2,032
+     - -471
+   * - ````u_sched/rst_local````, ````u_credit/loaded`` and ``u_expand````
+     - 23
+     - -323
+   * - ````u_regs/cmd_word````, ````u_regs/rsp_rdata````, ````dest_enable````, ````en_wr_dat``
+     - a``    223
+     - -322
+   * - ````u_alloc/queue_count````, ````u_alloc/free_blocks````
+     - 9
+     - -275
+   * - ````u_reset_ctrl/core_active````, ````in_ready`` (output)``
+     - 1
+     - -114
 
 These are logic depth in the RTL, not placement: repair on the worst endpoint took the slack from -1,673 ps to -1,169 ps, and on an earlier netlist repair on every endpoint ran for over 20 minutes without passing -1,943 ps.
 On the netlist before the last RTL changes the worst group ran from ``u_regs/tbl_table`` through the contexts and the credit array to ``u_sched/u_credit/credit`` (1,542 endpoints, -1,061 ps).
@@ -77,3 +114,53 @@ The channel rows hold repeaters for the buses that cross the banks, and global p
 Soft blockages over the channels now keep it out and leave them to repair buffers.
 
 Not checked here: hold (no clock tree yet), routing congestion, paths inside the partitions (flat timing), and the SRAM models, which are typical only.
+
+Run after the scheduler and register pipelining
+-----------------------------------------------
+
+The top was placed again at commit ``015bf3f`` with the pipelined scheduler, the registered answer and decode of ``seg_regs``, the local resets of the allocator and the register unit, the registered ``in_ready`` enable, and repair on every failing endpoint within 1,000 moves (``make -f flow/flow.mk seg_top-place``, 24 minutes with both partitions rebuilt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run above
+     - This run
+   * - ``Own cells at synthesis``
+     - 53,054
+     - 52,921
+   * - ``Placed cells``, ``SLVT``
+     - 58,150, 5.0%
+     - 56,879, 3.6%
+   * - ``Setup WNS (clk)``
+     - -1,168.6 ps
+     - -659.0 ps
+   * - ``Setup TNS (clk)``
+     - -806 ns
+     - -122 ns
+
+Worst slack by unit, from the placed database (flip-flop data pins only)::
+
+  unit u_alloc                      worst     -24.4 ps  failing 1
+  unit u_ingress                    worst     315.8 ps  failing 0
+  unit u_merge                      worst     158.1 ps  failing 0
+  unit u_regs                       worst    -570.4 ps  failing 405
+  unit u_sched                      worst     -40.6 ps  failing 7
+  unit u_sched/u_context            worst    -659.0 ps  failing 151
+  unit u_sched/u_credit             worst    -655.7 ps  failing 23
+  unit u_sched/u_expand             worst    -456.7 ps  failing 25
+  unit u_segmenter                  worst     101.7 ps  failing 0
+
+The remaining paths are wire, not logic depth.
+The worst ``seg_regs`` path runs from ``cmd_word[0]`` to ``answer_data[22]`` through 4 gates and 20 buffers, and the worst scheduler path from ``u_sched/limit[1]`` to ``u_context/eligible[9]`` through 12 gates and 13 buffers::
+
+  u_regs/wire1778/Y (BUFx16f_ASAP7_75t_SL)       121   850
+  u_regs/wire1499/Y (BUFx4f_ASAP7_75t_SL)         89  1376
+  u_regs/answer_data[22]$_SDFF_PP0_/D                 1456   -570 slack (VIOLATED)
+  u_sched/u_context/wire1290/Y (BUFx16f_ASAP7_75t_SL)  87  657
+  u_sched/u_context/eligible[9]$_SDFF_PP0_/D               1548   -659 slack (VIOLATED)
+
+The cause is the floorplan.
+The top's own logic is 3.8 times its estimate, and the scheduler (about 30,000 cells) does not fit the 48 um east column under the edit partition, so placement spreads it, and the register unit that feeds it, over both the west strip and the east column, about 300 um apart.
+The next floorplan must give the scheduler, the allocator and the merge one region of their own at about 55% (a wider east column), keep ``seg_regs``' configuration registers beside the scheduler, and leave only the AXI engine under the AXI pins.
+Until then the top misses the specification's 941 ps by 659 ps at placement.
