@@ -21,21 +21,21 @@ Results
 
    * - Item
      - Value
-   * - ``Cells at first synthesis``
+   * - Cells at first synthesis
      - 54,238 own (estimate 14,000), 10,216 flip-flops, 411 clock gates
-   * - ``Cells at the last synthesis``
+   * - Cells at the last synthesis
      - 53,054 own, 10,710 flip-flops, 414 clock gates
-   * - ``Die``
+   * - Die
      - 357.804 x 298.080 um (1.20 to 1)
-   * - ``West strip``, ``east column``
+   * - West strip, east column
      - 40.50 um, 47.63 um
-   * - ``Utilization``, ``placed``
+   * - Utilization, placed
      - 81.9% with the partitions, 58,150 cells, 2,899 SLVT (5.0%)
-   * - ``Setup WNS``, ``TNS (clk)``
+   * - Setup WNS, TNS (clk)
      - -1,168.6 ps, -806 ns, 3,493 endpoints below -47 ps
-   * - ``Setup WNS (axi_clk)``
+   * - Setup WNS (axi_clk)
      - +252.4 ps
-   * - ``Scan flops``
+   * - Scan flops
      - 10,710 of 10,710
 
 The worst path runs from the expansion's candidate register through the credit array into a context's credit count, through 18 gates and 14 buffers, and ends on a 445 ps slew::
@@ -126,16 +126,16 @@ The top was placed again at commit ``015bf3f`` with the pipelined scheduler, the
    * - Item
      - Run above
      - This run
-   * - ``Own cells at synthesis``
+   * - Own cells at synthesis
      - 53,054
      - 52,921
-   * - ``Placed cells``, ``SLVT``
+   * - Placed cells, SLVT
      - 58,150, 5.0%
      - 56,879, 3.6%
-   * - ``Setup WNS (clk)``
+   * - Setup WNS (clk)
      - -1,168.6 ps
      - -659.0 ps
-   * - ``Setup TNS (clk)``
+   * - Setup TNS (clk)
      - -806 ns
      - -122 ns
 
