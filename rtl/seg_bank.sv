@@ -34,29 +34,21 @@ module seg_bank
   // CRC-32 taps
   // Each CRC bit is taken as the parity of a fixed set of payload bits, inverted where the CRC
   // of an all-zero cell is one, so synthesis builds balanced XOR trees instead of the serial
-  // chain. The taps come from running the serial CRC on vectors of payload bits.
+  // chain. Payload bit i enters 511 - i steps before the end, so its column is the polynomial
+  // advanced that many steps with zero data.
   localparam logic [31:0] CRC32_POLYNOMIAL = 32'hEDB8_8320;
 
-  typedef logic [31:0][511:0] crc_taps_t;
-
-  function automatic crc_taps_t crc32_taps();
-    crc_taps_t taps;
-    logic [511:0] feedback;
-    for (int k = 0; k < 32; k++) begin
-      taps[k] = '0;
+  function automatic logic [511:0] crc32_mask(input int j);
+    logic [511:0] mask;
+    logic [31:0] column;
+    column = CRC32_POLYNOMIAL;
+    for (int i = 511; i >= 0; i--) begin
+      mask[i] = column[j];
+      column = column[0] ? ((column >> 1) ^ CRC32_POLYNOMIAL) : (column >> 1);
     end
-    for (int i = 0; i < 512; i++) begin
-      feedback = taps[0];
-      feedback[i] = ~feedback[i];
-      for (int k = 0; k < 31; k++) begin
-        taps[k] = taps[k + 1] ^ (CRC32_POLYNOMIAL[k] ? feedback : '0);
-      end
-      taps[31] = CRC32_POLYNOMIAL[31] ? feedback : '0;
-    end
-    return taps;
+    return mask;
   endfunction
 
-  localparam crc_taps_t CRC_TAPS = crc32_taps();
   localparam logic [31:0] CRC_OF_ZERO = crc32_cell('0);
 
   // Pointers cover depths of up to four entries
@@ -266,10 +258,9 @@ module seg_bank
   end
 
   // Check the stored CRC
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      data_crc[j] = CRC_OF_ZERO[j] ^ (^(data_payload & CRC_TAPS[j]));
-    end
+  for (genvar j = 0; j < 32; j++) begin : g_crc
+    localparam logic [511:0] MASK = crc32_mask(j);
+    assign data_crc[j] = CRC_OF_ZERO[j] ^ (^(data_payload & MASK));
   end
 
   assign crc_mismatch = data_crc != data_info[31:0];
