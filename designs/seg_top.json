@@ -56,7 +56,7 @@
       "+test=axi_reset",
       "+test=table_writes",
       "+test=hot_bank",
-      "+test=seq_bypass"
+      "+test=seq_bypass", "+test=credit_array"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=build/tb
 period_ns=0.94118
-runs=(workload cells64 long_packets unicast_mix dr1_hazard dr2_leak core_reset axi_reset table_writes hot_bank seq_bypass)
+runs=(workload cells64 long_packets unicast_mix dr1_hazard dr2_leak core_reset axi_reset table_writes hot_bank seq_bypass credit_array)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

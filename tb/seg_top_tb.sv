@@ -1762,6 +1762,7 @@ module seg_top_tb;
 
     task automatic run_hot_bank();
       int dests [$];
+      int pair_dests [$];
       int list [$];
       pick_dests(8, dests);
       configure(dests, 8);
@@ -1819,8 +1820,68 @@ module seg_top_tb;
       release_held(dests[3]);
       drain(15000);
       check_credit_levels(dests);
+
+      // Destinations that share a row or a column of the scheduler's count array, with their credits
+      // arriving one at a time while they are idle, so the array itself is read and written
+      // Two destinations of one column in rows 0 and 1, and the first two of a later row, none used so far
+      for (int k = 1; k < 16 && pair_dests.size() == 0; k++)
+        if (!model.in_list(dests, k) && !model.in_list(dests, 16 + k)) begin
+          pair_dests.push_back(k);
+          pair_dests.push_back(16 + k);
+        end
+      for (int r = 3; r < 16 && pair_dests.size() == 2; r++)
+        if (!model.in_list(dests, 16 * r) && !model.in_list(dests, 16 * r + 1)) begin
+          pair_dests.push_back(16 * r);
+          pair_dests.push_back(16 * r + 1);
+        end
+      if (pair_dests.size() != 4)
+        fail("no unused destinations for the count-array check");
+      note($sformatf("credits to destinations %0d, %0d, %0d and %0d one at a time, then short copies to each",
+                     pair_dests[0], pair_dests[1], pair_dests[2], pair_dests[3]));
+      configure(pair_dests, credit_limit);
+      for (int n = 0; n < credit_limit; n++)
+        foreach (pair_dests[i])
+          schedule_credit(pair_dests[i], cycle + 5 * (4 * n + i) + 1);
+      repeat (20 * credit_limit + 50) @(negedge clk);
+      for (int n = 0; n < 6; n++)
+        foreach (pair_dests[i]) begin
+          void'(send_packet(32'(pair_dests[i]), 64 * $urandom_range(1, 3)));
+          repeat (12) @(negedge clk);
+        end
+      drain(15000);
+      check_credit_levels(pair_dests);
       check_counters(0);
       check_sequences(dests);
+    endtask
+
+    // Every entry of the scheduler's count array, read and written while its destination is idle
+    task automatic run_credit_array();
+      int all [$];
+      int batch [$];
+      for (int d = 0; d < 256; d++)
+        all.push_back(d);
+      configure(all, 2);
+      credit_delay = 6;
+      credit_jitter = 0;
+      note("two credits to every destination, one at a time while all are idle");
+      for (int n = 0; n < 2; n++)
+        for (int d = 0; d < 256; d++)
+          schedule_credit(d, cycle + 3 * (256 * n + d) + 1);
+      repeat (3 * 512 + 100) @(negedge clk);
+      note("one cell to every destination");
+      for (int d = 0; d < 256; d++) begin
+        void'(send_packet(32'(d), 64));
+        repeat (4) @(negedge clk);
+      end
+      drain(20000);
+      note("credit level of every destination, eight at a time");
+      for (int first = 0; first < 256; first += 8) begin
+        batch.delete();
+        for (int d = first; d < first + 8; d++)
+          batch.push_back(d);
+        check_credit_levels(batch);
+      end
+      check_counters(0);
     endtask
 
     // Neighbours in one sequence-number word with interleaved writes
@@ -1994,6 +2055,7 @@ module seg_top_tb;
       "table_writes": sw.run_table_writes();
       "hot_bank": sw.run_hot_bank();
       "seq_bypass": sw.run_seq_bypass();
+      "credit_array": sw.run_credit_array();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
