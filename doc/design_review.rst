@@ -54,12 +54,12 @@ A run named here is a run of the top-level testbench (``+test=NAME``) unless it 
      - The edit partition's SRAMs cannot fit one column of a 140 um outline, its contents exceed 53% of the planned area, and west pins sit behind the macro column.
      - high
      - Edit about 80 x 140 um with two SRAM columns facing a shared channel and all pins on the south edge; die re-derived at about 370 x 308 um.
-     - Floorplan check in CI (utilization, macros inside the outline, pin sides) and the edit partition's placement run.
+     - Floorplan check in CI (utilization, macros inside the outline, pin sides) and the edit partition's placement run, which uses an outline of 47.6 x 155.5 um at 53% with all pins on the south edge.
    * - DR-9
      - With point feeds the top alone is expected near 2% static drop, leaving too little for the partitions under an even split.
      - medium
      - Top 2.5% and partitions 0.5% in the specification's limits; bumps modelled as pad-sized patches on the M9 straps.
-     - Sign-off ``ir`` at each level and the project's script that adds the top's and a partition's drop against 3%.
+     - Sign-off ``ir`` at each level and ``make ir-total``, which adds the top's and a partition's drop against 3%; neither has run yet, because no level has a power analysis.
    * - DR-10
      - The specification's cell ceiling is twice the estimate, so the size check allows far more than planned.
      - medium
@@ -84,7 +84,7 @@ A run named here is a run of the top-level testbench (``+test=NAME``) unless it 
      - A destination disabled after receiving part of a packet, then enabled again, receives the next packet with consecutive sequence numbers and no last flag in between, so two packets join undetected.
      - medium
      - A copy abandoned after at least one cell advances the destination's sequence number by one with no cell (skip request).
-     - Run ``dr2_leak`` (sequence gap after the abandoned copy).
+     - Run ``dr2_leak`` (sequence gap after the abandoned copy) and the scheduler's unit bench (exactly one skip after a disable).
    * - R-15
      - An asynchronously asserted core reset lowers ``axi_awready`` inside the setup window of an ``axi_clk`` edge, so the master and the engine disagree on whether an address was accepted.
      - high
