@@ -1,4 +1,4 @@
-# Floorplan settings and helpers
+# Floorplan settings and procedures
 
 # Targets shared by the floorplan and its check
 set target_utilization 0.53
