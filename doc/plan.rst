@@ -8,7 +8,7 @@ The cell format follows the segmentation scheme of "Design of an ATM-FDDI Gatewa
 
 The design is built in ASAP7 for a core clock of 1.0625 GHz (941.18 ps).
 It holds about 110,000 placed cells and 25 SRAM macros in three levels.
-What you see at the ports and registers is specified in the interface document (``interface.rst``), and the ports and cycle timing of every unit in ``units.rst``.
+What you see at the ports and registers is specified in the interface document (Hypostyle-SEG interface), and the ports and cycle timing of every unit in the unit contract (Units and internal interfaces).
 
 Levels
 ------
@@ -64,7 +64,7 @@ A core reset alone empties the buffer and returns every core register to its res
 The edit partition then writes every copy-list descriptor empty and every sequence number zero, one entry per cycle for 256 cycles.
 Templates keep their contents.
 At the end of this pass ``core_active`` rises and, with it, ``in_ready``, the AXI-Lite readies and ``eg_active``.
-Cells in flight are lost, so the fabric adapter must reset its receive side with ``rst_n`` and return credits only while ``eg_active`` is high (``integration.rst``).
+Cells in flight are lost, so the fabric adapter must reset its receive side with ``rst_n`` and return credits only while ``eg_active`` is high (Integration notes).
 A sticky status bit in the AXI-Lite domain (STATUS.CORE_RESET) tells software to reprogram the core.
 
 An AXI-Lite reset alone aborts the bus engine and leaves traffic and configuration untouched.
@@ -249,7 +249,7 @@ Verification
 ------------
 
 The reference model and the self-checking top-level testbench are written from the interface document.
-The runs are listed in the testbench, and the review table (``design_review.rst``) names the run or check that covers each finding.
+The runs are listed in the testbench, and the review table (Design review) names the run or check that covers each finding.
 Two Murphi models check the buffer-ownership messages and the sequence-number pipeline (``make model``); what they found and decided is recorded in the section below as the models land.
 
 Protocol models

@@ -2,7 +2,7 @@ Units and internal interfaces
 =============================
 
 This document gives the ports and cycle timing of every unit inside ``seg_top``, ``seg_bank`` and ``seg_edit``.
-The block's external behaviour is in the interface document (``interface.rst``). Cycle numbers count clock edges of ``clk``.
+The block's external behaviour is in the interface document (Hypostyle-SEG interface). Cycle numbers count clock edges of ``clk``.
 A signal "in cycle n" is the output of a register loaded at edge n. All resets inside the units are synchronous and active high (``rst``) unless noted.
 
 Shared definitions are in ``rtl/seg_pkg.sv``: sizes, the descriptor layout, the table numbers, ``crc32_cell`` and ``crc16_header``.

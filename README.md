@@ -7,7 +7,7 @@ The design is built in ASAP7 for a core clock of 1.0625 GHz, in three levels: th
 
 <img src="runs/seg_top_place.png" width="360" alt="seg_top after placement: four banks in a 2 x 2 array, the edit partition at the north-east, the top's logic in the west strip and the east column">
 
-The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the internal unit contract in `doc/units.rst`, integration notes in `doc/integration.rst`, and the review findings with their covering tests in `doc/design_review.rst`.
+The documents in `doc/` are the design specification, the interface (every port and register, and the outcome wherever requests meet), the unit contract, the integration notes, and the design review with the test or run that covers each finding.
 
 ## Targets and results
 
