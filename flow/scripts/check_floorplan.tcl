@@ -39,10 +39,20 @@ set orientations [dict get {
   seg_top {u_bank0 R0 u_bank1 R0 u_bank2 MX u_bank3 MX u_edit R0}
 } $level]
 
-# Check utilization against the target
-lassign [design_area] cell_area macro_area
-set core_area [expr { [microns [$core dx]] * [microns [$core dy]] }]
+# Check the starting utilization against the target
+# It is judged on the floorplan, before placement adds repair buffers.
+set start_database [expr { [info exists ::env(CHECK_START_DB)] ? $::env(CHECK_START_DB) : "$build/floorplan.odb" }]
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $start_database
+set start_block [[$start_db getChip] getBlock]
+set start_core [$start_block getCoreArea]
+lassign [design_area $start_block] cell_area macro_area
+set core_area [expr { [microns [$start_core dx]] * [microns [$start_core dy]] }]
 set utilization [expr { ($cell_area + $macro_area) / $core_area }]
+puts "check: starting utilization from $start_database"
+lassign [design_area] placed_cell_area placed_macro_area
+puts [format "check: info  utilization after this stage %.1f%%" \
+  [expr { 100 * ($placed_cell_area + $placed_macro_area) / ([microns [$core dx]] * [microns [$core dy]]) }]]
 if { $level != "seg_top" } {
   verdict [expr { abs($utilization - $target_utilization) <= $utilization_tolerance }] \
     [format "utilization %.1f%% against %.1f%% +/- %.1f" [expr { 100 * $utilization }] \

@@ -26,10 +26,13 @@ proc microns { dbu } {
 }
 
 # Sum the area of standard cells and of macros
-proc design_area { } {
+proc design_area { {block ""} } {
+  if { $block == "" } {
+    set block [ord::get_db_block]
+  }
   set cell_area 0.0
   set macro_area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
     if { [$master isBlock] } {
