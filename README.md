@@ -67,7 +67,7 @@ The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`)
 ## Test command
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs, in about 15 to 20 minutes on 15 cores:
+It runs, in about 15 minutes on 15 cores (14 min 11 s from a clean clone at commit `d344eb4`, all nine steps passing):
 
 * `signoff run signoff/<level>.toml --only lock,design,bench,mutants` for each level;
 * the flow of `seg_bank` through global placement with its floorplan and scan check (`flow/scripts/check_floorplan.tcl`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
