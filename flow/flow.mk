@@ -6,7 +6,7 @@ NUM_THREADS ?= 4
 RTL_DIR ?= rtl
 
 FLOW_LEVELS := seg_bank seg_edit seg_top
-FLOW_STAGES := synth scan floorplan pdn global_place place abstract
+FLOW_STAGES := synth scan floorplan pdn global_place place abstract cts global_route detail_route gds
 
 seg_bank_MACROS := fakeram_256x128 fakeram_256x64
 seg_edit_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
@@ -95,8 +95,9 @@ build/$(1)/place.sum: build/$(1)/global_place.odb flow-force
 build/$(1)/place.odb: build/$(1)/place.sum
 	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/place.log flow/scripts/place.tcl
 
-build/$(1)/abstract.sum: build/$(1)/place.odb flow-force
-	$$(call flow_fingerprint,build/$(1)/place.odb flow/scripts/abstract.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
+# Partition views from the routed layout and its extracted parasitics
+build/$(1)/abstract.sum: build/$(1)/final.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/final.odb build/$(1)/final.spef flow/scripts/abstract.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
 
 # Write each timing view in a session of its own, so no corner leaks into another
 build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib build/$(1)/$(1)_typ.lib &: build/$(1)/abstract.sum
@@ -129,6 +130,50 @@ build/$(1)/scan_stitch.sum: build/$(1)/place.odb flow-force
 
 build/$(1)/scan_stitch.odb: build/$(1)/scan_stitch.sum
 	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/scan_stitch.log flow/scripts/scan_stitch.tcl
+
+
+# Clock tree, routing and GDS, with the slow and the fast corner loaded
+build/$(1)/cts.sum: build/$(1)/scan_stitch.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/scan_stitch.odb flow/scripts/cts.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)) $$(call flow_views,$(1)),)
+
+build/$(1)/cts.odb: build/$(1)/cts.sum
+	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/cts.log flow/scripts/cts.tcl
+
+build/$(1)/global_route.sum: build/$(1)/cts.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/cts.odb flow/scripts/global_route.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
+
+build/$(1)/global_route.odb: build/$(1)/global_route.sum
+	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/global_route.log flow/scripts/global_route.tcl
+
+build/$(1)/detail_route.sum: build/$(1)/global_route.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/global_route.odb flow/scripts/detail_route.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
+
+build/$(1)/final.odb: build/$(1)/detail_route.sum
+	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/detail_route.log flow/scripts/detail_route.tcl
+
+# GDS: the routed DEF merged with the cells' layouts; the kit's SRAM views have no layout
+build/$(1)/gds.sum: build/$(1)/final.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/final.odb build/$(1)/final.def $$(foreach p,$($(1)_PARTITIONS),build/$(p)/final.gds),)
+
+build/$(1)/final.gds: build/$(1)/gds.sum
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $$(PLATFORM_DIR)/KLayout/asap7.lyt --output build/$(1)/klayout.lyt \
+	  --lef-files $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $$(foreach vt,L SL R,$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) \
+	    $$(foreach m,$($(1)_MACROS),$$(PLATFORM_DIR)/lef/$$(m).lef) \
+	    $$(foreach p,$($(1)_PARTITIONS),build/$$(p)/$$(p).lef) \
+	  --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$$(foreach vt,L SL R,$$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) $$(foreach p,$($(1)_PARTITIONS),build/$$(p)/final.gds)" \
+	  -rd seal_file="" -rd out_file=build/$(1)/final.gds.tmp -rd tech_file=build/$(1)/klayout.lyt \
+	  -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/gds.log
+	mv build/$(1)/final.gds.tmp build/$(1)/final.gds
+
+.PHONY: $(1)-cts $(1)-global_route $(1)-detail_route $(1)-gds
+$(1)-cts: build/$(1)/cts.odb
+$(1)-global_route: build/$(1)/global_route.odb
+$(1)-detail_route: build/$(1)/final.odb
+$(1)-gds: build/$(1)/final.gds
 
 .PHONY: $(1)-scan_stitch $(1)-scan_sim
 $(1)-scan_stitch: build/$(1)/scan_stitch.odb

@@ -1,7 +1,7 @@
-# Partition views from the placed database
+# Partition views from the routed database
 
 source flow/scripts/load.tcl
-read_db $build/place.odb
+read_db $build/final.odb
 
 if { $::env(VIEW) == "lef" } {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
@@ -29,9 +29,12 @@ proc set_driving_cell { args } {
   }
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $data_ports
 }
-source $platform/setRC.tcl
+# Clocks are propagated through the partition's own tree, on the routed
+# parasitics, so each view carries the partition's insertion delay
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 set view [dict get {SS slow FF fast TT typ} $corner]
 write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib

@@ -6,6 +6,8 @@ set utilization_tolerance 0.01
 set macro_halo 2.0
 set max_channel 12.0
 set min_row_width 14.0
+# Rows in a partition's SRAM pin channels hold the SRAMs' drivers
+set channel_row_min_width 4.0
 set max_routing_layer [dict get {seg_bank M5 seg_edit M5 seg_top M7} $::env(LEVEL)]
 
 # Placement grid of the kit

@@ -14,9 +14,12 @@ if { [llength $payload] != 4 || [llength $info] != 1 } {
 }
 lassign [master_size [lindex $payload 0]] payload_width payload_height
 lassign [master_size $info] info_width info_height
-set pair_channel 12.0
+# Each pair's channel carries about 530 SRAM pin nets to the logic band, which
+# leave it at its south end on M3 and M5: 12 um channels overflowed in global
+# routing, and the edit partition's 20 um channel with as many nets routed.
+set pair_channel 20.0
 set back_gap 4.0
-set info_channel 8.1
+set info_channel 12.0
 set row_width [expr { 4 * $payload_width + $info_width + 2 * $pair_channel \
   + $back_gap + $info_channel }]
 
@@ -50,18 +53,25 @@ foreach {left right} $payload {
 set x [expr { $x - $back_gap + $info_channel }]
 place_fixed $info [snap $x $site_width] [expr { $top - $info_height }] R0
 
-# Keep cells out of the SRAM pin channels, which have no rows, and leave their mouths to repair buffers
+# Leave the SRAM pin channels to the SRAMs' own drivers
+# The channels keep their rows, so that the clock buffer, the hold buffers and
+# the drivers of each SRAM pin sit beside it; soft blockages keep global
+# placement's logic out, and repair and the clock tree may use them. The gap
+# between two SRAM backs has no pins and stays blocked.
 set mouth 10.0
 set row_left [[[lindex $payload 0] getBBox] xMax]
+set index 0
 foreach inst [concat [lrange $payload 1 end] $info] {
   set box [$inst getBBox]
   set right [microns [$box xMin]]
   set left [microns $row_left]
-  create_blockage -region [list $left [microns [$box yMin]] $right $top]
-  create_blockage -soft -region [list \
-    [expr { $left - $macro_halo }] [expr { $macro_y - $mouth }] \
-    [expr { $right + $macro_halo }] $macro_y]
+  if { $index == 1 } {
+    create_blockage -region [list $left [microns [$box yMin]] $right $top]
+  } else {
+    create_blockage -soft -region [list $left [expr { $macro_y - $mouth }] $right $top]
+  }
   set row_left [$box xMax]
+  incr index
 }
 
 # Place the write port west, the read port east, clock, reset and scan south
@@ -74,10 +84,11 @@ pin_group bottom [expr { $middle - 20.0 }] [expr { $middle + 20.0 }] \
   {clk rst_n scan_en test_mode scan_in* scan_out*}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
-# Insert taps, and cut rows inside the macro halos and the narrow channels
+# Insert taps, and cut rows inside the macro halos
+# Rows in the SRAM pin channels are short and get an end tap at each end.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $channel_row_min_width
 
 report_floorplan
 write_db $build/floorplan.odb

@@ -16,20 +16,24 @@ if { [llength $template] != 1 || [llength $sequence] != 1 || [llength $lists] !=
 lassign [master_size $template] template_width template_height
 lassign [master_size $sequence] sequence_width sequence_height
 lassign [master_size [lindex $lists 0]] list_width list_height
-set channel 12.0
+# The channel carries every SRAM pin's net to the logic: about 700 nets leave
+# it at its south end on M3 and M5, which a 12 um channel could not hold
+# (global routing overflowed at its mouth)
+set channel 20.0
+set min_band 12.0
 set stack_gap [expr { 2 * $macro_halo }]
 set west_height [expr { $template_height + $stack_gap + $sequence_height }]
 set columns_width [expr { $template_width + $channel + $list_width }]
 
 # Size the core from the synthesized area: as wide as the two columns, or wider
-# if the logic band under them would fall below 20 um
+# if the logic band under them would fall below min_band
 lassign [design_area] cell_area macro_area
 set core_area [expr { ($cell_area + $macro_area) / $target_utilization }]
 set core_width [snap_up $columns_width $site_width]
 set core_height [snap_up [expr { $core_area / $core_width }] $row_pair]
-if { $core_height < $west_height + 20.0 } {
-  set core_height [snap_up [expr { $west_height + 20.0 }] $row_pair]
-  set core_width [snap_up [expr { $core_area / $core_height }] $site_width]
+if { $core_height < $west_height + $min_band } {
+  set core_height [snap_up [expr { $west_height + $min_band }] $row_pair]
+  set core_width [snap_up [expr { max($columns_width, $core_area / $core_height) }] $site_width]
 }
 set die_width [expr { $core_width + 2 * $core_margin }]
 set die_height [expr { $core_height + 2 * $core_margin }]
@@ -50,9 +54,12 @@ set east_x [expr { $core_margin + $core_width - [snap_up $list_width $site_width
 place_fixed [lindex $lists 0] $east_x [expr { $top - $list_height }] R0
 place_fixed [lindex $lists 1] $east_x [expr { $top - 2 * $list_height - $stack_gap }] R0
 
-# Keep cells out of the channel, which has no rows
+# Leave the channel to the SRAMs' own drivers
+# The channel keeps its rows, so that the clock buffers, the hold buffers and
+# the drivers of each SRAM pin sit beside it; a soft blockage keeps global
+# placement's logic out, and repair and the clock tree may use it.
 set east_bottom [expr { $top - 2 * $list_height - $stack_gap }]
-create_blockage -region [list $channel_x $east_bottom $east_x $top]
+create_blockage -soft -region [list $channel_x $east_bottom $east_x $top]
 
 # Place every pin on the south edge: tables west, requests centre, headers east
 set half [expr { $die_width / 2.0 }]
@@ -63,10 +70,11 @@ pin_group bottom $half $three_quarters \
 pin_group bottom $three_quarters [expr { $die_width - $core_margin }] {hdr_*}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
-# Insert taps, and cut rows inside the macro halos and the narrow channel
+# Insert taps, and cut rows inside the macro halos
+# Rows in the SRAM channel are short and get an end tap at each end.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $channel_row_min_width
 
 report_floorplan
 write_db $build/floorplan.odb

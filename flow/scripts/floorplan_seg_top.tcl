@@ -17,23 +17,53 @@ lassign [master_size $edit] edit_width edit_height
 lassign [master_size $link] link_width link_height
 set channel [expr { floor($max_channel / $row_pair) * $row_pair }]
 
-# Derive the west strip from the top's own cells at the target utilization
-# The east column is as wide as the edit partition, and its part below u_edit
-# holds the scheduler, allocator, link SRAM and merge.
-lassign [design_area] cell_area macro_area
+# Split the top's own cells between the two regions of the plan
+# The scheduler, the register unit's core side and the merge form one cluster
+# in the east column; ingress, segmenter, allocator and the AXI engine stay in
+# the west strip. Each region gets its cells at the target utilization, and no
+# less than the plan's widths (west strip 26 um, east column 82 um).
+set east_prefixes {u_sched/* u_regs/* u_merge/*}
+set east_exclude {u_regs/u_engine/*}
+proc in_east { name } {
+  global east_prefixes east_exclude
+  foreach pattern $east_exclude {
+    if { [string match $pattern $name] } {
+      return 0
+    }
+  }
+  foreach pattern $east_prefixes {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+set east_area 0.0
+set west_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    continue
+  }
+  set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  if { [in_east [$inst getName]] } {
+    set east_area [expr { $east_area + $area }]
+  } else {
+    set west_area [expr { $west_area + $area }]
+  }
+}
 set core_height [expr { 2 * $bank_height + $channel }]
-set column_width [snap_up $edit_width $site_width]
-set column_area [expr { $column_width * ($core_height - $edit_height - $channel) }]
-set needed_area [expr { ($cell_area + $link_width * $link_height) / $target_utilization }]
-set strip_width [expr { max(20.0, ($needed_area - $column_area) / $core_height) }]
-set fixed_width [expr { 2 * $bank_width + 2 * $channel + $column_width }]
-
-# Widen the strip for a die about 1.2 times wider than tall
-set die_height [expr { $core_height + 2 * $core_margin }]
-set strip_width [expr { max($strip_width, 1.2 * $die_height - 2 * $core_margin - $fixed_width) }]
+set strip_width [expr { max(26.0, $west_area / $target_utilization / $core_height) }]
 set strip_width [snap_up $strip_width $row_pair]
+set edit_block [expr { ($edit_width + $macro_halo) * ($edit_height + $channel) }]
+set column_width [expr { ($east_area / $target_utilization + $edit_block \
+  + $link_width * $link_height) / $core_height }]
+set column_width [snap_up [expr { max(82.0, $column_width) }] $row_pair]
+set fixed_width [expr { 2 * $bank_width + 2 * $channel + $column_width }]
+set die_height [expr { $core_height + 2 * $core_margin }]
 set core_width [expr { $strip_width + $fixed_width }]
 set die_width [expr { $core_width + 2 * $core_margin }]
+puts [format "floorplan: east cluster %.0f um2, west %.0f um2 of cells" $east_area $west_area]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \
@@ -66,6 +96,27 @@ set bank_right [expr { $east_x + $bank_width }]
 create_blockage -soft -region [list $channel_left $core_margin $east_x $top]
 create_blockage -soft -region [list $west_x $channel_low $bank_right $north_y]
 create_blockage -soft -region [list $bank_right $core_margin $column_x $top]
+
+# Keep the east cluster together during global placement
+# The region holds the east column below and beside u_edit. Global placement
+# places the cluster inside it; the place stage removes the region again, so
+# that repair buffers and the clock tree are free to go anywhere.
+set core_right [expr { $core_margin + $core_width }]
+set edit_low [expr { $top - $edit_height - $channel }]
+set region [odb::dbRegion_create $block east_cluster]
+odb::dbBox_create $region [ord::microns_to_dbu $column_x] [ord::microns_to_dbu $core_margin] \
+  [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $edit_low]
+odb::dbBox_create $region [ord::microns_to_dbu [expr { $column_x + $edit_width + $macro_halo }]] \
+  [ord::microns_to_dbu $edit_low] [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $top]
+set group [odb::dbGroup_create $region east_cluster]
+set grouped 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] && [in_east [$inst getName]] } {
+    $group addInst $inst
+    incr grouped
+  }
+}
+puts "floorplan: $grouped cells in the east cluster"
 
 # Place the link SRAM beside u_bank3, its pins facing the scheduler to the east
 place_fixed $link [snap [expr { $column_x + $macro_halo }] $site_width] \

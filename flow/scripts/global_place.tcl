@@ -30,6 +30,38 @@ puts "global_place: every endpoint is constrained"
 # Buffer the ports
 buffer_ports -inputs -outputs
 
+# Port buffers join the floorplan's cluster when they serve it, so that the
+# egress buffers stay at the east edge inside the cluster's region
+set block [ord::get_db_block]
+set cluster [$block findGroup east_cluster]
+if { $cluster != "NULL" } {
+  set joined 0
+  foreach inst [$block getInsts] {
+    # Only the port buffers, which stand at the top of the hierarchy
+    if { [$inst getGroup] != "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]
+         || [string first / [$inst getName]] >= 0 } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { [[$other getInst] getGroup] == $cluster } {
+          $cluster addInst $inst
+          incr joined
+          break
+        }
+      }
+      if { [$inst getGroup] != "NULL" } {
+        break
+      }
+    }
+  }
+  puts "global_place: $joined cells joined the east cluster"
+}
+
 # Spread the cells a little above the floorplan's utilization
 # The top places without timing: its timing-driven mode spent 40 minutes
 # rebuffering a tenth of the 50,000 nets, virtual or not. The place stage repairs it.
@@ -37,6 +69,14 @@ set timing_driven [expr { $level == "seg_top" ? {} : {-timing_driven} }]
 global_placement {*}$timing_driven -density [expr { $target_utilization + 0.12 }] \
   -pad_left 1 -pad_right 1
 connect_supplies
+
+# The cluster's region served global placement only: remove it, so that repair
+# and the clock tree may put buffers anywhere
+if { $cluster != "NULL" } {
+  set region [$cluster getRegion]
+  odb::dbGroup_destroy $cluster
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 report_slack global_place
 

@@ -20,24 +20,37 @@ foreach partition $partitions {
   read_lef build/$partition/$partition.lef
 }
 
-# Read the timing views of the corner
+# Read the timing views of the corner, or of several corners (CORNERS="SS FF")
 # RVT is read for the clock gate, which synthesis instantiates, and for the
 # port drivers that the constraints name. Repair never picks it.
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${corner}_nldm_2*.lib*] {
-    read_liberty $lib
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner [lindex $corners 0]
+proc read_corner_views { corner_name corner_arg } {
+  global lib_dir partitions
+  foreach vt {LVT SLVT} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${corner_name}_nldm_2*.lib*] {
+      read_liberty {*}$corner_arg $lib
+    }
+  }
+  foreach lib [glob $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_${corner_name}_nldm_2*.lib*] {
+    read_liberty {*}$corner_arg $lib
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$corner_arg $lib_dir/$macro.lib
+  }
+  set view [dict get {SS slow FF fast TT typ} $corner_name]
+  foreach partition $partitions {
+    read_liberty {*}$corner_arg build/$partition/${partition}_$view.lib
   }
 }
-foreach lib [glob $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_${corner}_nldm_2*.lib*] {
-  read_liberty $lib
-}
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
-}
-set view [dict get {SS slow FF fast TT typ} $corner]
-foreach partition $partitions {
-  read_liberty build/$partition/${partition}_$view.lib
+if { [llength $corners] == 1 } {
+  read_corner_views $corner {}
+} else {
+  define_corners {*}[lmap c $corners { dict get {SS slow FF fast TT typ} $c }]
+  foreach c $corners {
+    read_corner_views $c [list -corner [dict get {SS slow FF fast TT typ} $c]]
+  }
 }
 
 # Keep cells that the scan and clock steps rely on out of repair

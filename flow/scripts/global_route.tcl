@@ -1,0 +1,51 @@
+# Global routing, then repair on global-route parasitics
+# Runs with the slow and the fast corner loaded (CORNERS="SS FF").
+
+source flow/scripts/load.tcl
+source flow/scripts/floorplan.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source flow/scripts/timing.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_flow_dont_use
+
+# Leave a quarter of each layer's tracks to the detailed router
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+# With congestion left, the router still writes its routes, and its report file
+# lists each overflowed edge; the stage fails on that list below.
+file delete -force $build/congestion.rpt $build/congestion_repaired.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/congestion.rpt \
+  -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_slack global_route
+
+# Repair on the routed estimate, then legalize and reroute what moved
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement -max_displacement {500 400}
+global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_repaired.rpt
+connect_supplies
+estimate_parasitics -global_routing
+report_slack global_route_repaired
+report_worst_slack -min -digits 1
+check_placement -verbose
+
+# Fail on overflow, which detailed routing would not mend
+set overflow 0
+foreach report [glob -nocomplain $build/congestion.rpt $build/congestion_repaired.rpt] {
+  if { [file size $report] > 0 } {
+    set overflow 1
+    puts "global_route: overflow listed in $report"
+  }
+}
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build/global_route_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+  >> $build/global_route_paths.rpt
+write_db $build/global_route.odb
+if { $overflow > 0 } {
+  error "global_route: overflow left, see the congestion reports"
+}
