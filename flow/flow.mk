@@ -124,6 +124,11 @@ $(1)-image: build/$(1)/place.odb
 	$$(call flow_stage_env,$(1)) flow/scripts/run_stage.sh build/$(1)/image.log flow/scripts/image.tcl
 	klayout -zz -r flow/scripts/image.py -rd boxes=build/$(1)/place_boxes.txt -rd png=runs/$(1)_place.png
 
+$(1)-final_image: build/$(1)/final.odb
+	@mkdir -p runs
+	$$(call flow_stage_env,$(1)) STAGE=final flow/scripts/run_stage.sh build/$(1)/final_image.log flow/scripts/image.tcl
+	klayout -zz -r flow/scripts/image.py -rd boxes=build/$(1)/final_boxes.txt -rd png=runs/$(1)_final.png
+
 # Scan chains stitched by location on the placed database, and their shift simulation
 build/$(1)/scan_stitch.sum: build/$(1)/place.odb flow-force
 	$$(call flow_fingerprint,build/$(1)/place.odb flow/scripts/scan_stitch.tcl flow/scripts/load.tcl flow/scripts/floorplan.tcl,)

@@ -333,14 +333,36 @@ module seg_sched_expand
   assign desc_done = desc_valid && cand_free && desc_rest == '0;
   assign buffer_pop = buffer_count != '0 && (!desc_valid || desc_done);
 
-  always_comb begin
-    desc_dest = '0;
+  // The destination of the lowest set bit of a mask
+  function automatic logic [7:0] first_dest(input logic [DESC_DESTS-1:0] mask,
+                                            input logic [DESC_DESTS*8-1:0] dests);
+    logic [DESC_DESTS-1:0] pick;
+    logic [7:0] dest;
+    pick = mask & ~(mask - 1'b1);
+    dest = '0;
     for (int j = 0; j < DESC_DESTS; j++) begin
-      if (desc_pick[j]) begin
-        desc_dest = desc_dest | desc_dests[8*j +: 8];
+      if (pick[j]) begin
+        dest = dest | dests[8*j +: 8];
       end
     end
+    return dest;
+  endfunction
+
+  // The candidate's destination is picked a cycle ahead and registered beside
+  // the descriptor, so the 256-way credit and enable reads that follow it start
+  // from a register. It changes exactly when the descriptor's mask or
+  // destinations change, so it always equals the pick of the current mask.
+  always_ff @(posedge clk) begin
+    if (buffer_pop) begin
+      desc_dest <= first_dest(buffer[buffer_read].mask, buffer[buffer_read].dests);
+    end
+    else if (desc_valid && cand_free) begin
+      desc_dest <= first_dest(desc_rest, desc.dests);
+    end
   end
+
+  desc_dest_current: assert property (@(posedge clk) disable iff (rst)
+    desc_valid |-> desc_dest == first_dest(desc.mask, desc_dests));
 
   always_ff @(posedge clk) begin
     if (rst) begin

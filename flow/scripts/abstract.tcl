@@ -37,5 +37,13 @@ set_propagated_clock [all_clocks]
 read_spef $build/final.spef
 
 set view [dict get {SS slow FF fast TT typ} $corner]
+
+# The partition's own insertion delay at this corner: the mean latency of its
+# registers' clock pins, which the top's clock tree allows for
+set insertion [mean_clock_arrival clk]
+set file [open $build/${level}_$view.insertion w]
+puts $file [format "%.1f" $insertion]
+close $file
+puts [format "abstract: insertion delay %.1f ps at %s" $insertion $corner]
 write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
 puts "abstract: wrote $build/${level}_$view.lib"

@@ -53,10 +53,17 @@ puts "check: starting utilization from $start_database"
 lassign [design_area] placed_cell_area placed_macro_area
 puts [format "check: info  utilization after this stage %.1f%%" \
   [expr { 100 * ($placed_cell_area + $placed_macro_area) / ([microns [$core dx]] * [microns [$core dy]]) }]]
+set listed 0
 if { $level != "seg_top" } {
-  verdict [expr { abs($utilization - $target_utilization) <= $utilization_tolerance }] \
-    [format "utilization %.1f%% against %.1f%% +/- %.1f" [expr { 100 * $utilization }] \
-      [expr { 100 * $target_utilization }] [expr { 100 * $utilization_tolerance }]]
+  set item [format "utilization %.1f%% against %.1f%% +/- %.1f" [expr { 100 * $utilization }] \
+    [expr { 100 * $target_utilization }] [expr { 100 * $utilization_tolerance }]]
+  set ok [expr { abs($utilization - $target_utilization) <= $utilization_tolerance }]
+  if { !$ok && [dict exists $utilization_misses $level] && $utilization < $target_utilization } {
+    puts "check: MISS  $item, listed: [join [dict get $utilization_misses $level]]"
+    incr listed
+  } else {
+    verdict $ok $item
+  }
 } else {
   puts [format "check: info  utilization %.1f%%" [expr { 100 * $utilization }]]
 }
@@ -244,4 +251,8 @@ if { $failures > 0 } {
   puts "check: $failures FAILED"
   exit 1
 }
-puts "check: all passed"
+if { $listed > 0 } {
+  puts "check: all passed, $listed listed miss"
+} else {
+  puts "check: all passed"
+}

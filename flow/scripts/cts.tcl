@@ -43,91 +43,232 @@ set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# Give each macro clock pin a leaf buffer of its own
-# The buffer sits beside the pin and hangs on the net that feeds the nearest
-# leaf buffer (one that drives registers or clock gates) of the macro's clock, so the macro is clocked at the depth of the
-# registers. The tree is walked from the net that fed the macro before.
-proc tree_leaf_buffers { net_name } {
+# Give each macro clock pin a buffer of its own, hung where its clock arrives
+# at the right time
+# A macro's pin should see the clock at the registers' mean latency less the
+# macro's own insertion delay: nothing for an SRAM, the partition's register
+# latency (from its views) for a partition. The buffer sits beside the pin and
+# hangs on the output of the tree buffer whose latency, plus the new buffer and
+# the wire to it, comes nearest that target, with a short branch preferred: a
+# long one loads an upper net of the tree and delays its registers. Latencies
+# are at the slow corner.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc tree_buffers { net_name } {
   set block [ord::get_db_block]
-  set leaves {}
+  set found {}
   set todo [list [$block findNet $net_name]]
   while { [llength $todo] > 0 } {
     set net [lindex $todo 0]
     set todo [lrange $todo 1 end]
     foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
       set inst [$iterm getInst]
-      if { ![string match BUF* [[$inst getMaster] getName]] || ![string match clk* [$inst getName]] } {
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+           || ![string match clk* [$inst getName]] } {
         continue
       }
-      set out [$inst findITerm Y]
-      set out_net [$out getNet]
-      if { $out_net == "NULL" } {
-        continue
-      }
-      set drives_sinks 0
-      foreach load [$out_net getITerms] {
-        set load_inst [$load getInst]
-        if { [$load isInputSignal] && !([string match BUF* [[$load_inst getMaster] getName]] \
-              && [string match clk* [$load_inst getName]]) } {
-          set drives_sinks 1
-        }
-      }
-      if { $drives_sinks } {
-        lappend leaves $inst
-      } else {
+      set out_net [[$inst findITerm Y] getNet]
+      if { $out_net != "NULL" } {
+        lappend found $inst
         lappend todo $out_net
       }
     }
   }
-  return $leaves
+  return $found
+}
+
+proc slow_latency { pin_name } {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  dict for {clock corners} $times {
+    dict for {corner seconds} $corners {
+      if { [string match slow* $corner] || [dict size $corners] == 1 } {
+        return [expr { 1e12 * $seconds }]
+      }
+    }
+  }
+  return ""
 }
 
 proc box_center { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# The registers' mean latency at the slow corner
+lassign [::clock_arrival::measure clk] clock_name register_pins means
+set register_mean ""
+dict for {corner seconds} $means {
+  if { [string match slow* $corner] || [dict size $means] == 1 } {
+    set register_mean [expr { 1e12 * $seconds }]
+  }
+}
+puts [format "cts: registers' mean latency %.1f ps at the slow corner" $register_mean]
+
+# The new buffer and a short wire to the pin, at the slow corner
+set buffer_delay 25.0
+# Wire delay of the branch to the new buffer, in ps per um
+set wire_delay 0.4
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set index 0
+set hung {}
 foreach entry $detached {
   lassign $entry inst pin net_name
+  set master_name [[$inst getMaster] getName]
+  set own 0.0
+  if { $master_name in $partitions } {
+    set file [open build/$master_name/${master_name}_slow.insertion]
+    set own [string trim [read $file]]
+    close $file
+  }
+  set target [expr { $register_mean - $own }]
   set iterm [$inst findITerm $pin]
   lassign [box_center [$iterm getBBox]] x y
   set best ""
-  set best_distance 0
-  foreach leaf [tree_leaf_buffers $net_name] {
-    lassign [box_center [$leaf getBBox]] lx ly
-    set d [expr { abs($lx - $x) + abs($ly - $y) }]
-    if { $best == "" || $d < $best_distance } {
-      set best $leaf
-      set best_distance $d
+  set best_cost 0
+  foreach candidate [tree_buffers $net_name] {
+    set latency [slow_latency [$candidate getName]/Y]
+    if { $latency == "" } {
+      continue
+    }
+    lassign [box_center [$candidate getBBox]] cx cy
+    set distance [microns [expr { abs($cx - $x) + abs($cy - $y) }]]
+    set estimate [expr { $latency + $buffer_delay + $wire_delay * $distance }]
+    set cost [expr { abs($estimate - $target) + 0.5 * $distance }]
+    if { $best == "" || $cost < $best_cost } {
+      set best $candidate
+      set best_cost $cost
     }
   }
   if { $best == "" } {
-    error "cts: no leaf buffer of $net_name for [$inst getName]/$pin"
+    error "cts: no tree buffer of $net_name for [$inst getName]/$pin"
   }
-  set parent [[$best findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer macro_clkbuf_$index]
   set net [odb::dbNet_create $block macro_clknet_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   # Beside the pin, outside the macro; legalization moves it into a row
   set macro_box [$inst getBBox]
   set gap [ord::microns_to_dbu 2.0]
-  set bx [expr { $x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 2 * $gap : [$macro_box xMax] + $gap }]
-  $buffer setLocation $bx $y
+  if { $x <= [$macro_box xMin] + $gap } {
+    set bx [expr { [$macro_box xMin] - 2 * $gap }]
+  } elseif { $x >= [$macro_box xMax] - $gap } {
+    set bx [expr { [$macro_box xMax] + $gap }]
+  } else {
+    set bx $x
+  }
+  if { $y <= [$macro_box yMin] + $gap } {
+    set by [expr { [$macro_box yMin] - 2 * $gap }]
+  } elseif { $y >= [$macro_box yMax] - $gap } {
+    set by [expr { [$macro_box yMax] + $gap }]
+  } else {
+    set by $y
+  }
+  $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s on macro_clkbuf_%d, fed like %s" [$inst getName] $pin $index [$best getName]]
+  lappend hung [list [$inst getName]/$pin $target]
+  puts [format "cts: %s/%s on macro_clkbuf_%d after %s, target %.1f ps" [$inst getName] $pin \
+    $index [$best getName] $target]
   incr index
 }
 connect_supplies
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {500 400}
+estimate_parasitics -placement
+
+# Balance the clock gates' branches
+# The tree builder balances a clock gate's input against the registers, not the
+# branch below the gate, so a gate with a deep or loaded branch clocks its
+# registers late. Such a gate's clock input moves up the tree one buffer at a
+# time while its registers' mean latency is more than 15 ps above the mean of
+# all registers.
+proc clock_driver { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return "NULL"
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return [$other getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc gate_of_register { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  for { set depth 0 } { $depth < 20 } { incr depth } {
+    set driver [clock_driver $iterm]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if { $iterm == "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc slow_seconds { corners } {
+  dict for {corner seconds} $corners {
+    if { [string match slow* $corner] || [dict size $corners] == 1 } {
+      return $seconds
+    }
+  }
+}
+
+for { set round 0 } { $round < 3 } { incr round } {
+  set all {}
+  set by_gate [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if { $clock != "clk" } {
+      continue
+    }
+    dict for {pin corners} $pins {
+      set latency [expr { 1e12 * [slow_seconds $corners] }]
+      lappend all $latency
+      set gate [gate_of_register $pin]
+      if { $gate != "" } {
+        dict lappend by_gate $gate $latency
+      }
+    }
+  }
+  if { [llength $all] == 0 } {
+    break
+  }
+  set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
+  set moved 0
+  dict for {gate latencies} $by_gate {
+    set gate_mean [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
+    if { $gate_mean - $mean <= 15.0 } {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set driver [clock_driver $clock_pin]
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    incr moved
+    puts [format "cts: clock gate %s, %d registers %.1f ps after the mean, moved up from %s" \
+      [$gate getName] [llength $latencies] [expr { $gate_mean - $mean }] [$driver getName]]
+  }
+  if { $moved == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 
 # Port budgets now count from the tree's mean arrival, so read the constraints again
 set ::clock_tree_built 1
@@ -136,6 +277,10 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_slack cts
+foreach entry $hung {
+  lassign $entry pin_name target
+  puts [format "cts: %s latency %.1f ps, target %.1f ps" $pin_name [slow_latency $pin_name] $target]
+}
 report_worst_slack -min -digits 1
 puts "cts: [sta::endpoint_violation_count min] hold endpoints violated before repair"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \

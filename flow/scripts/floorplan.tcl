@@ -3,6 +3,12 @@
 # Targets shared by the floorplan and its check
 set target_utilization 0.53
 set utilization_tolerance 0.01
+# Levels whose outline misses the starting utilization, with the reason
+# The floorplan check lists each such miss plainly instead of passing it.
+set utilization_misses {
+  seg_bank {its height is set by the logic band that the 560 port pins of each
+    side need to route (one um for every 12 pins), so it starts below 53%}
+}
 set macro_halo 2.0
 set max_channel 12.0
 set min_row_width 14.0

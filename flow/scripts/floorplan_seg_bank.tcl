@@ -17,18 +17,47 @@ lassign [master_size $info] info_width info_height
 # Each pair's channel carries about 530 SRAM pin nets to the logic band, which
 # leave it at its south end on M3 and M5: 12 um channels overflowed in global
 # routing, and the edit partition's 20 um channel with as many nets routed.
-set pair_channel 20.0
+proc setting { name default } {
+  return [expr { [info exists ::env($name)] ? $::env($name) : $default }]
+}
+set pair_channel [setting BANK_PAIR_CHANNEL 20.0]
 set back_gap 4.0
-set info_channel 12.0
+set info_channel [setting BANK_INFO_CHANNEL 12.0]
 set row_width [expr { 4 * $payload_width + $info_width + 2 * $pair_channel \
   + $back_gap + $info_channel }]
 
-# Size the core from the synthesized area at the target utilization
+# The logic band under the SRAM row holds the write port's pins on its west
+# edge and the read port's on its east edge: about 560 each, which cross the
+# edge on M2 and M4 only. At the area of 53% the band was 36 um and global
+# routing overflowed at both edges; a band of one um for every 12 pins routes
+# (global routing of placed trials at 10 and 14 pins per um). The band, not the
+# target utilization, then sets the bank's height.
+set pin_density [setting BANK_PIN_DENSITY 12.0]
+set side_pins 0
+foreach side {wr_* {rd_* rsp_*}} {
+  set count 0
+  foreach term [[ord::get_db_block] getBTerms] {
+    foreach pattern $side {
+      if { [string match $pattern [$term getName]] } {
+        incr count
+        break
+      }
+    }
+  }
+  set side_pins [expr { max($side_pins, $count) }]
+}
+set pin_band [expr { $side_pins / $pin_density + 2 * $macro_halo }]
+
+# Size the core from the synthesized area at the target utilization, or taller
+# where the band would not hold the port pins
 lassign [design_area] cell_area macro_area
 set core_width [snap_up $row_width $site_width]
 set core_height [snap_up [expr { ($cell_area + $macro_area) / $target_utilization \
   / $core_width }] $row_pair]
+set core_height [snap_up [expr { max($core_height, $payload_height + $pin_band) }] $row_pair]
 set band_height [expr { $core_height - $payload_height }]
+puts [format "floorplan: %d pins on the busier side need a band of %.1f um; band %.1f um" \
+  $side_pins $pin_band $band_height]
 if { $band_height < 20.0 } {
   error "floorplan: logic band of $band_height um under the SRAM row is too low"
 }
@@ -82,7 +111,8 @@ pin_group right $band_low $band_high {rd_* rsp_*}
 set middle [expr { $die_width / 2.0 }]
 pin_group bottom [expr { $middle - 20.0 }] [expr { $middle + 20.0 }] \
   {clk rst_n scan_en test_mode scan_in* scan_out*}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# Side pins go on M2 and M4, which both cross the west and east edges
+place_pins -hor_layers {M2 M4} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
 # Insert taps, and cut rows inside the macro halos
 # Rows in the SRAM pin channels are short and get an end tap at each end.

@@ -98,16 +98,16 @@ create_blockage -soft -region [list $west_x $channel_low $bank_right $north_y]
 create_blockage -soft -region [list $bank_right $core_margin $column_x $top]
 
 # Keep the east cluster together during global placement
-# The region holds the east column below and beside u_edit. Global placement
-# places the cluster inside it; the place stage removes the region again, so
-# that repair buffers and the clock tree are free to go anywhere.
+# The region is the whole east column, u_edit included, which the placer
+# treats as fixed. Global placement places the cluster inside it; the place
+# stage removes the region again, so that repair buffers and the clock tree are
+# free to go anywhere. (A region of the column below u_edit alone stopped the
+# placer with GPL-0301: it counted 9,901 um2 of fixed cells in the region,
+# where 388 um2 lie.)
 set core_right [expr { $core_margin + $core_width }]
-set edit_low [expr { $top - $edit_height - $channel }]
 set region [odb::dbRegion_create $block east_cluster]
 odb::dbBox_create $region [ord::microns_to_dbu $column_x] [ord::microns_to_dbu $core_margin] \
-  [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $edit_low]
-odb::dbBox_create $region [ord::microns_to_dbu [expr { $column_x + $edit_width + $macro_halo }]] \
-  [ord::microns_to_dbu $edit_low] [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $top]
+  [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $top]
 set group [odb::dbGroup_create $region east_cluster]
 set grouped 0
 foreach inst [$block getInsts] {

@@ -10,8 +10,12 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set_flow_dont_use
 
-# Leave a quarter of each layer's tracks to the detailed router
-set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+# Leave 15% of each layer's tracks to the detailed router
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.15
+# Pin access points first, as the global router and the detailed router then
+# agree on how each pin is reached
+pin_access
+
 # With congestion left, the router still writes its routes, and its report file
 # lists each overflowed edge; the stage fails on that list below.
 file delete -force $build/congestion.rpt $build/congestion_repaired.rpt

@@ -9,6 +9,12 @@ styles = {
     "flop": (0x60C060, 0x60C060, 0),
     "tap": (0x505050, 0x505050, 0),
     "pin": (0xF0F040, 0xF0F040, 0),
+    "u_sched": (0xD04040, 0xD04040, 0),
+    "u_regs": (0x9040C0, 0x9040C0, 0),
+    "u_merge": (0x40A0A0, 0x40A0A0, 0),
+    "u_alloc": (0xE09020, 0xE09020, 0),
+    "u_ingress": (0x4060E0, 0x4060E0, 0),
+    "u_segmenter": (0x40B040, 0x40B040, 0),
 }
 
 layout = pya.Layout()
@@ -38,7 +44,8 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.max_hier()
-for kind in ("die", "macro", "tap", "cell", "flop", "pin"):
+for kind in ("die", "macro", "tap", "cell", "flop", "u_sched", "u_regs", "u_merge",
+             "u_alloc", "u_ingress", "u_segmenter", "pin"):
     node = pya.LayerPropertiesNode()
     node.source = f"{list(styles).index(kind) + 1}/0"
     fill, frame, dither = styles[kind]

@@ -1,10 +1,11 @@
 # Outlines of the placed level for its picture
 
 source flow/scripts/load.tcl
-read_db $build/place.odb
+set stage [expr { [info exists ::env(STAGE)] ? $::env(STAGE) : "place" }]
+read_db $build/$stage.odb
 
 set block [ord::get_db_block]
-set out [open $build/place_boxes.txt w]
+set out [open $build/${stage}_boxes.txt w]
 proc box_line { out kind box } {
   puts $out [format "%s %.3f %.3f %.3f %.3f" $kind \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
@@ -19,6 +20,10 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif { [$master getType] == "CORE_WELLTAP" || [string match TAP* [$master getName]] } {
     set kind tap
+  } elseif { $level == "seg_top" } {
+    # The top's cells by unit
+    set unit [lindex [split [$inst getName] /] 0]
+    set kind [expr { $unit in {u_sched u_regs u_merge u_alloc u_ingress u_segmenter} ? $unit : "cell" }]
   } elseif { [regexp {^(SDF|ICG)} [$master getName]] } {
     set kind flop
   } else {
@@ -37,4 +42,4 @@ foreach term [$block getBTerms] {
   }
 }
 close $out
-puts "image: wrote $build/place_boxes.txt"
+puts "image: wrote $build/${stage}_boxes.txt"
