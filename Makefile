@@ -26,6 +26,18 @@ bench:
 depth-sweep:
 	bash scripts/depth_sweep.sh
 
+# Every level from the committed files to GDS, the sign-off command at every
+# level, and the project's own checks; it goes on past a failing step and fails
+# at the end
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -f flow/flow.mk NUM_THREADS=$(NUM_THREADS) \
+	  seg_bank-gds seg_edit-gds seg_top-gds || status=1; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for check in flat-timing slvt-share ir-total copy-latency xcheck; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 # Everything CI runs
 ci:
 	bash scripts/ci.sh

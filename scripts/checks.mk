@@ -23,3 +23,17 @@ ir-total:
 # Copy issue to east edge, in cycles
 copy-latency:
 	CHECKS_THREADS=$(CHECKS_THREADS) bash scripts/copy_latency.sh
+
+# Flat timing across the hierarchy: every level's routed netlist and parasitics,
+# setup at SS and hold at FF, in both modes
+FLAT_OUT := build/flat
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner OUT=$(FLAT_OUT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    sta -no_init -no_splash -exit flow/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_$${mode}_$$corner.log 2>&1 \
+	    || { echo "flat-timing: $$mode $$corner did not finish, see $(FLAT_OUT)/flat_$${mode}_$$corner.log"; status=1; }; \
+	  test -s $(FLAT_OUT)/flat_$${mode}_$$corner.txt || status=1; \
+	  cat $(FLAT_OUT)/flat_$${mode}_$$corner.txt 2>/dev/null; \
+	done; done; exit $$status

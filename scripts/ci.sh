@@ -10,8 +10,8 @@ levels="seg_top seg_bank seg_edit"
 logs=build/ci
 mkdir -p "$logs"
 
-# Mutants, since the testbench passes; coverage joins at RTL freeze
-function_checks=lock,design,bench,mutants
+# Mutants, since the testbench passes, and coverage
+function_checks=lock,design,bench,mutants,coverage
 
 passed=0
 failed=0

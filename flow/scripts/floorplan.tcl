@@ -76,9 +76,129 @@ proc place_fixed { inst x y orient } {
   $inst setLocation \
     [expr { 2 * [ord::microns_to_dbu $x] - [$box xMin] }] \
     [expr { 2 * [ord::microns_to_dbu $y] - [$box yMin] }]
+  snap_to_tracks $inst
   $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] lx ly
   puts [format "floorplan: %-24s %-18s %-3s at %8.3f %8.3f" [$inst getName] \
-    [[$inst getMaster] getName] $orient $x $y]
+    [[$inst getMaster] getName] $orient [microns $lx] [microns $ly]]
+}
+
+# Routing track positions of a layer across one direction, as {origin step} pairs
+proc track_patterns { layer_name direction } {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if { $grid == "NULL" } {
+    return {}
+  }
+  set patterns {}
+  if { $direction == "y" } {
+    for { set i 0 } { $i < [$grid getNumGridPatternsY] } { incr i } {
+      lassign [$grid getGridPatternY $i] origin count step
+      lappend patterns [list $origin $step]
+    }
+  } else {
+    for { set i 0 } { $i < [$grid getNumGridPatternsX] } { incr i } {
+      lassign [$grid getGridPatternX $i] origin count step
+      lappend patterns [list $origin $step]
+    }
+  }
+  return $patterns
+}
+
+proc on_track { value patterns } {
+  foreach pattern $patterns {
+    lassign $pattern origin step
+    if { ($value - $origin) % $step == 0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move a macro by at most 24 nm so that its signal pins sit on routing tracks,
+# and pins on a horizontal layer also under the tracks of the layer above
+# The kit's SRAM views have their M4 pins 24 nm off the M4 tracks wherever the
+# macro's corner lies on the placement grid, and detailed routing then left
+# thousands of spacing and rectangle-only markers at their pins.
+proc snap_to_tracks { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set layer "NULL"
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] != "NULL" } {
+          set layer [$box getTechLayer]
+          break
+        }
+      }
+      break
+    }
+    if { $layer != "NULL" } {
+      lappend pins [list [$layer getName] [$layer getDirection] [$iterm getBBox]]
+    }
+  }
+  set best_dx 0
+  set best_dy 0
+  foreach axis {y x} {
+    set wanted [expr { $axis == "y" ? "HORIZONTAL" : "VERTICAL" }]
+    set values {}
+    set cache [dict create]
+    foreach pin $pins {
+      lassign $pin layer direction box
+      if { $direction != $wanted } {
+        continue
+      }
+      if { ![dict exists $cache $layer] } {
+        dict set cache $layer [track_patterns $layer $axis]
+      }
+      set center [expr { $axis == "y" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2 }]
+      lappend values [list $center [dict get $cache $layer]]
+    }
+    # Pins all on horizontal layers are reached from the layer above too, so
+    # they go on that layer's vertical tracks as well
+    if { [llength $values] == 0 && $axis == "x" } {
+      set tech [[ord::get_db] getTech]
+      foreach pin $pins {
+        lassign $pin layer direction box
+        set above [$tech findRoutingLayer [expr { [[$tech findLayer $layer] getRoutingLevel] + 1 }]]
+        if { $above == "NULL" } {
+          continue
+        }
+        set above_name [$above getName]
+        if { ![dict exists $cache $above_name] } {
+          dict set cache $above_name [track_patterns $above_name x]
+        }
+        lappend values [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [dict get $cache $above_name]]
+      }
+    }
+    if { [llength $values] == 0 } {
+      continue
+    }
+    set best_count -1
+    set best_shift 0
+    foreach shift {0 -2 2 -4 4 -6 6 -8 8 -10 10 -12 12 -14 14 -16 16 -18 18 -20 20 -22 22 -24 24} {
+      set count 0
+      foreach value $values {
+        lassign $value center patterns
+        incr count [on_track [expr { $center + $shift }] $patterns]
+      }
+      if { $count > $best_count } {
+        set best_count $count
+        set best_shift $shift
+      }
+    }
+    if { $axis == "y" } {
+      set best_dy $best_shift
+    } else {
+      set best_dx $best_shift
+    }
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr { $x + $best_dx }] [expr { $y + $best_dy }]
 }
 
 # Ports whose names match any pattern, buses in bit order
