@@ -32,6 +32,9 @@ set clk_outside [at_mean_arrival clk]
 set data_in [get_ports -filter "direction == input" {wr_* rd_* rst_n scan_in*}]
 set data_out [get_ports -filter "direction == output" {wr_* rsp_* rd_* scan_out*}]
 set_input_delay {*}$clk_outside -max 658.83 $data_in
-set_input_delay {*}$clk_outside -min 0 $data_in
+# Inputs arrive at least 3% of the period (28.2 ps) after the clock, the top's
+# register clock-to-output at the fast corner, so the hold buffers of the 560
+# write-port bits are the top's and do not crowd the bank's west edge
+set_input_delay {*}$clk_outside -min 28.2 $data_in
 set_output_delay {*}$clk_outside -max 658.83 $data_out
 set_output_delay {*}$clk_outside -min 0 $data_out

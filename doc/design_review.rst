@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
-A second review of the plan added five cases (R-12 to R-16).
+A second review of the plan added five cases (R-12 to R-16), and routing the bank found one more (R-17).
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -95,3 +95,8 @@ A run named here is a run of the top-level testbench (``+test=NAME``) unless it 
      - high
      - The scheduler withholds an issue to place such an access within two cycles of the request.
      - Run ``table_writes`` under a continuous backlog, and the scheduler's unit bench.
+   * - R-17
+     - The bank outline at 53% (about 120 x 140 um) cannot be routed. The logic band under the SRAM row is 36 to 55 um tall, and its west and east edges must take about 560 port pins each beside the input registers and their hold buffers, while each pair of SRAMs sends about 530 pin nets through a 12 um channel. Global routing overflowed at both pin edges and at the channel mouths.
+     - high
+     - Pair channels of 20 um and an info channel of 12 um, a band of one um for every 12 pins plus 10 um clear of the SRAM corners, and input hold budgets of 3% of the period so that the write port's hold buffers stand in the top. The bank starts at 45.2% (141.8 x 143.6 um), and the die grows to about 418 x 301 um (1.39:1 against 1.2:1).
+     - Global routing of the bank (``make -f flow/flow.mk seg_bank-global_route``) and the floorplan check, which lists the utilization miss.

@@ -18,10 +18,11 @@ name = "shift"
 sdc = ["constraints/seg_bank_shift.sdc"]
 
 # Port budgets: the top takes 70% of the period, the register next to each pin has the other 30%.
+# Inputs come at least 3% of the period after the clock, so their hold buffers stand in the top.
 # One set serves all four placements.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 70.0]
+input_pct = [3.0, 70.0]
 output_pct = [0.0, 70.0]
 
 [[timing.port]]

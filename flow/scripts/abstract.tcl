@@ -1,7 +1,9 @@
 # Partition views from the routed database
 
 source flow/scripts/load.tcl
-read_db $build/final.odb
+# A trial top may start from the partitions' clock-tree or global-route databases
+set stage [expr { [info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final" }]
+read_db $build/$stage.odb
 
 if { $::env(VIEW) == "lef" } {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
@@ -34,7 +36,13 @@ proc set_driving_cell { args } {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+if { $stage == "final" } {
+  read_spef $build/final.spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics [expr { $stage == "global_route" ? "-global_routing" : "-placement" }]
+}
 
 set view [dict get {SS slow FF fast TT typ} $corner]
 

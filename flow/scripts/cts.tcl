@@ -184,7 +184,7 @@ estimate_parasitics -placement
 # branch below the gate, so a gate with a deep or loaded branch clocks its
 # registers late. Such a gate's clock input moves up the tree one buffer at a
 # time while its registers' mean latency is more than 15 ps above the mean of
-# all registers.
+# the registers on the free tree.
 proc clock_driver { iterm } {
   set net [$iterm getNet]
   if { $net == "NULL" } {
@@ -228,6 +228,7 @@ proc slow_seconds { corners } {
 for { set round 0 } { $round < 3 } { incr round } {
   set all {}
   set by_gate [dict create]
+  set ungated {}
   dict for {clock pins} [::clock_arrival::latencies] {
     if { $clock != "clk" } {
       continue
@@ -238,13 +239,21 @@ for { set round 0 } { $round < 3 } { incr round } {
       set gate [gate_of_register $pin]
       if { $gate != "" } {
         dict lappend by_gate $gate $latency
+      } else {
+        lappend ungated $latency
       }
     }
   }
   if { [llength $all] == 0 } {
     break
   }
-  set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
+  # Measure against the registers on the free tree where there are enough of
+  # them, since a large late gate pulls the mean of all towards itself
+  if { [llength $ungated] >= [llength $all] / 10 } {
+    set mean [expr { [tcl::mathop::+ {*}$ungated] / [llength $ungated] }]
+  } else {
+    set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
+  }
   set moved 0
   dict for {gate latencies} $by_gate {
     set gate_mean [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]

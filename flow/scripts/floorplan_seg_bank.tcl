@@ -46,7 +46,10 @@ foreach side {wr_* {rd_* rsp_*}} {
   }
   set side_pins [expr { max($side_pins, $count) }]
 }
-set pin_band [expr { $side_pins / $pin_density + 2 * $macro_halo }]
+# The pins stop 8 um below the SRAM row, where the channels' nets turn into
+# the band and global routing overflowed beside the corner SRAMs
+set corner_clearance 8.0
+set pin_band [expr { $side_pins / $pin_density + $macro_halo + $corner_clearance }]
 
 # Size the core from the synthesized area at the target utilization, or taller
 # where the band would not hold the port pins
@@ -105,7 +108,7 @@ foreach inst [concat [lrange $payload 1 end] $info] {
 
 # Place the write port west, the read port east, clock, reset and scan south
 set band_low $core_margin
-set band_high [expr { $macro_y - $macro_halo }]
+set band_high [expr { $macro_y - $corner_clearance }]
 pin_group left $band_low $band_high {wr_*}
 pin_group right $band_low $band_high {rd_* rsp_*}
 set middle [expr { $die_width / 2.0 }]

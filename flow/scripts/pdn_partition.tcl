@@ -81,8 +81,9 @@ if { [llength $edges] > 0 && $best < 0.5 } {
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# The straps end at the core edge, clear of the signal pins on the die edge
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+  -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -45,7 +45,9 @@ add_pdn_connect -grid partitions -layers {M5 M8}
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The link SRAM stands MY with its pins on its east edge, 10.36 um into its grid;
+# an offset of 1.0 keeps the nearest strap pair 1.4 um from them
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
