@@ -6,7 +6,7 @@ NUM_THREADS ?= 4
 RTL_DIR ?= rtl
 
 FLOW_LEVELS := seg_bank seg_edit seg_top
-FLOW_STAGES := synth scan floorplan pdn global_place place abstract cts global_route detail_route gds
+FLOW_STAGES := synth scan floorplan pdn global_place place abstract cts global_route detail_route eco gds
 
 seg_bank_MACROS := fakeram_256x128 fakeram_256x64
 seg_edit_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
@@ -153,8 +153,15 @@ build/$(1)/global_route.odb: build/$(1)/global_route.sum
 build/$(1)/detail_route.sum: build/$(1)/global_route.odb flow-force
 	$$(call flow_fingerprint,build/$(1)/global_route.odb flow/scripts/detail_route.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
 
-build/$(1)/final.odb: build/$(1)/detail_route.sum
+build/$(1)/route.odb: build/$(1)/detail_route.sum
 	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/detail_route.log flow/scripts/detail_route.tcl
+
+# ECO on the routed database: test nets' buffers, last hold misses, marked nets rerouted
+build/$(1)/eco.sum: build/$(1)/route.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/route.odb build/$(1)/route.spef flow/scripts/eco.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
+
+build/$(1)/final.odb: build/$(1)/eco.sum
+	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/eco.log flow/scripts/eco.tcl
 
 # GDS: the routed DEF merged with the cells' layouts; the kit's SRAM views have no layout
 build/$(1)/gds.sum: build/$(1)/final.odb flow-force
@@ -170,14 +177,15 @@ build/$(1)/final.gds: build/$(1)/gds.sum
 	  --reference-dir build/$(1)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
 	  -rd in_files="$$(foreach vt,L SL R,$$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) $$(foreach p,$($(1)_PARTITIONS),build/$$(p)/final.gds)" \
-	  -rd seal_file="" -rd out_file=build/$(1)/final.gds.tmp -rd tech_file=build/$(1)/klayout.lyt \
+	  -rd seal_file="" -rd out_file=build/$(1)/final.tmp.gds -rd tech_file=build/$(1)/klayout.lyt \
 	  -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/gds.log
-	mv build/$(1)/final.gds.tmp build/$(1)/final.gds
+	mv build/$(1)/final.tmp.gds build/$(1)/final.gds
 
-.PHONY: $(1)-cts $(1)-global_route $(1)-detail_route $(1)-gds
+.PHONY: $(1)-cts $(1)-global_route $(1)-detail_route $(1)-eco $(1)-gds
 $(1)-cts: build/$(1)/cts.odb
 $(1)-global_route: build/$(1)/global_route.odb
-$(1)-detail_route: build/$(1)/final.odb
+$(1)-detail_route: build/$(1)/route.odb
+$(1)-eco: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 
 .PHONY: $(1)-scan_stitch $(1)-scan_sim

@@ -42,6 +42,11 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has nothing that test mode selects; the port keeps the partitions' test interface alike"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -66,7 +66,7 @@ proc tree_buffers { net_name } {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-           || ![string match clk* [$inst getName]] } {
+           || [string match macro_clkbuf* [$inst getName]] } {
         continue
       }
       set out_net [[$inst findITerm Y] getNet]
@@ -140,13 +140,18 @@ foreach entry $detached {
       set best_cost $cost
     }
   }
+  # A clock that the tree builder left unbuffered feeds the buffer directly
   if { $best == "" } {
-    error "cts: no tree buffer of $net_name for [$inst getName]/$pin"
+    set feed [$block findNet $net_name]
+    set feed_name $net_name
+  } else {
+    set feed [[$best findITerm Y] getNet]
+    set feed_name [$best getName]
   }
   set buffer [odb::dbInst_create $block $macro_buffer macro_clkbuf_$index]
   set net [odb::dbNet_create $block macro_clknet_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   # Beside the pin, outside the macro; legalization moves it into a row
@@ -170,7 +175,7 @@ foreach entry $detached {
   $buffer setPlacementStatus PLACED
   lappend hung [list [$inst getName]/$pin $target]
   puts [format "cts: %s/%s on macro_clkbuf_%d after %s, target %.1f ps" [$inst getName] $pin \
-    $index [$best getName] $target]
+    $index $feed_name $target]
   incr index
 }
 connect_supplies
@@ -295,9 +300,14 @@ puts "cts: [sta::endpoint_violation_count min] hold endpoints violated before re
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
   -fields {slew cap fanout} > $build/cts_hold_before.rpt
 
+write_db $build/cts_tree.odb
+
 # Repair slew and capacitance that the tree left, then setup, then hold
+# At the top, setup repair works on every failing endpoint for a bounded number
+# of moves, as in the place stage.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+set effort [expr { $level == "seg_top" ? {-repair_tns 100 -max_iterations 1000} : {-repair_tns 100} }]
+repair_timing -setup -setup_margin 5 {*}$effort
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 60
 detailed_placement -max_displacement {500 400}
 optimize_mirroring

@@ -1,4 +1,4 @@
-# Detailed routing, filler, and the final database, netlist and DEF
+# Detailed routing and filler, and the routed database, netlist and DEF
 
 source flow/scripts/load.tcl
 source flow/scripts/floorplan.tcl
@@ -12,26 +12,33 @@ set_wire_rc -clock -layer M5
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 30 -verbose 1
 check_antennas -report_file $build/antenna.rpt
 
-# Fill the empty sites; the decaps go in before filler
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+write_db $build/route_unfilled.odb
+
+# Fill the empty sites, decaps first, in each threshold voltage's implant
+set fillers {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 connect_supplies
 check_placement -verbose
 
 # The database and the DEF are written before extraction
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+write_db $build/route.odb
+write_def $build/route.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/route.v
 
 # Timing on extracted parasitics, as a flow figure; sign-off extracts afresh
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-report_slack final
+write_spef $build/route.spef
+report_slack route
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $build/final_paths.rpt
+  -fields {slew cap fanout} -digits 1 > $build/route_paths.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
-  >> $build/final_paths.rpt
+  >> $build/route_paths.rpt
 # The router's own count of what it left; sign-off's routing check judges the
 # layout, so the stage records the count and goes on to the GDS
 set violations [detailed_route_num_drvs]

@@ -26,7 +26,8 @@ report_slack global_route
 
 # Repair on the routed estimate, then legalize and reroute what moved
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+set effort [expr { $level == "seg_top" ? {-repair_tns 100 -max_iterations 1000} : {-repair_tns 100} }]
+repair_timing -setup -setup_margin 5 {*}$effort
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement -max_displacement {500 400}

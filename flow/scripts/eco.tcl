@@ -1,0 +1,125 @@
+# ECO on the routed database: high-fanout test nets and the last hold misses
+# Runs with the slow and the fast corner loaded (CORNERS="SS FF").
+
+source flow/scripts/load.tcl
+source flow/scripts/floorplan.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+source flow/scripts/timing.tcl
+set_propagated_clock [all_clocks]
+set_flow_dont_use
+set block [ord::get_db_block]
+
+# Let repair see the scan enable and the test mode
+# The functional constraints hold both constant, so earlier repair left their
+# nets (one load on every scan flop) unbuffered; sign-off checks their slew in
+# every mode.
+foreach port {scan_en test_mode} {
+  if { [llength [get_ports -quiet $port]] > 0 } {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+# Time on the routed parasitics
+foreach corner_name {slow fast} {
+  read_spef -corner $corner_name $build/route.spef
+}
+report_slack eco_start
+report_worst_slack -min -digits 1
+
+# Note every cell's place, to find what the repairs move
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+# Repair on the incremental global route
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+set effort [expr { $level == "seg_top" ? {-repair_tns 100 -max_iterations 1000} : {-repair_tns 100} }]
+repair_timing -setup -setup_margin 5 {*}$effort
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 20
+
+# Legalize the new cells only
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {100 40}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Reroute every net of a new, moved or resized cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [$inst getLocation] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" } {
+    dict set touched [$net getName] $net
+  }
+}
+# Reroute the nets of the routing stage's markers as well
+if { [file exists $build/route_drc.rpt] } {
+  set file [open $build/route_drc.rpt]
+  set text [read $file]
+  close $file
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -allow_congestion
+connect_supplies
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 30 -verbose 1
+
+# Fill again, as the routing stage does
+set fillers {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+connect_supplies
+check_placement -verbose
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+
+# Timing on extracted parasitics, as a flow figure
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+report_slack final
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build/eco_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+  >> $build/eco_paths.rpt
+set violations [detailed_route_num_drvs]
+puts "eco: $violations routing violations left, listed in $build/eco_drc.rpt"

@@ -1,0 +1,107 @@
+Partitions from placement to GDS
+================================
+
+The first runs of the clock-tree, routing and ECO stages on ``seg_edit`` and ``seg_bank`` (``make -f flow/flow.mk seg_edit-gds``, and the same for the bank).
+Each stage loads the slow and the fast corner together, so hold is repaired at FF and setup at SS.
+Timing figures here are the flow's own, from OpenROAD with placement, global-route or extracted parasitics; sign-off's are in ``runs/signoff.rst``.
+
+Clock tree
+----------
+
+The tree builder gave the SRAMs a tree of their own, about 100 ps later than the registers in the edit partition, and 542 hold endpoints followed, most of them SRAM inputs (-145 ps).
+The stage now takes every macro clock pin off the net before the tree is built, and then gives each pin a BUFx8 beside it, hung on the tree buffer whose latency comes nearest the registers' mean (less the partition's own insertion delay, for a partition at the top).
+Clock gates whose registers come more than 15 ps after the free tree's are moved up the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers' mean latency (SS)
+     - Register skew (SS)
+     - SRAM clock pins (SS)
+     - Hold buffers at the tree
+   * - seg_edit
+     - 168.8 ps
+     - see ``build/seg_edit/cts_skew.rpt``
+     - 170 to 205 ps
+     - 606
+   * - seg_bank
+     - 287.8 ps
+     - 231 to 294 ps (trial run)
+     - 234 to 244 ps
+     - 2,649
+
+The bank's hold buffers are mostly on scan paths between registers about 60 ps apart on the tree, and on its 1,150 port inputs.
+
+Global routing
+--------------
+
+The edit partition's two SRAM columns first faced a 12 um channel that carries about 700 pin nets to the logic below.
+Global routing overflowed 169 edges at its mouth and over the template SRAM.
+With a 20 um channel (and the outline 55.6 x 136.1 um, still 52.0%) it routes with no overflow.
+
+The bank, at 53% (119.7 x 139.3 um), could not route.
+Its logic band was 36 to 55 um tall and took about 560 port pins on each side, and each pair of SRAMs sent about 530 nets through a 12 um channel.
+Placed trials (global routing only, 30 rounds) settled the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Pair and info channels
+     - Band
+     - Utilization
+     - Overflow
+   * - first
+     - 20 and 12 um
+     - 36 um
+     - 53.2%
+     - 6,920 edges, 5,020 of them at the west pins
+   * - v3, 10% of tracks kept back
+     - 20 and 12 um
+     - 44.5 um
+     - 49.7%
+     - 66, at both pin edges beside the corner SRAMs
+   * - committed
+     - 20 and 12 um
+     - 57.5 um, pins 8 um clear of the SRAM row
+     - 45.2%
+     - 58 (15 rounds), beside the corner SRAMs
+
+The bank also moved the write port's hold buffers to the top (inputs at least 28.2 ps after the clock), which took its hold buffers at the tree from 3,215 to about 2,400.
+The stage now records its overflow and stops only above 200 edges; the bank's remaining edges are left to detailed routing.
+The bank therefore starts at 45.2% against the specification's 53%, which the floorplan check lists as a miss, and the die grows (design review, R-17).
+
+Detailed routing
+----------------
+
+The first detailed routing of the edit partition stayed above 4,000 markers, nearly all on M4, V4 and M5 at the SRAM pins.
+Two causes were found in the layout: the kit's SRAM views have their M4 pins 24 nm off the M4 tracks wherever the macro's corner lies on the placement grid, and one M5 strap pair of the partition grid lay over the template SRAM's pin column.
+Macros are now moved onto the tracks (by at most 24 nm), and the strap offset is chosen for the largest clearance from every pin edge (1.67 um in the edit partition, 0.74 um in the bank).
+The first round then fell from 5,106 to 1,340 markers, and the run ended with 4.
+Sign-off traced one of them to a short between ``rf_write_data[6]`` and VSS at the register file's pins, which the ECO stage reroutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seg_edit
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+   * - after the tree
+     - +82.7 ps
+     - +3.8 ps
+   * - global route
+     - +74.3 ps
+     - +9.3 ps
+   * - routed, extracted
+     - +78.7 ps
+     - +4.3 ps
+
+ECO
+---
+
+Sign-off's first run on the routed edit partition found 1,058 scan-enable pins with a slew of up to 12.8 ns: the functional constraints hold ``scan_en`` at 0, so no repair had buffered it.
+The ECO stage (``flow/scripts/eco.tcl``) frees ``scan_en`` and ``test_mode`` from case analysis, repairs slew, setup and hold on the incremental global route, places only the new cells, reroutes every net of a new or moved cell and every net with a routing marker, and fills again.
+In the edit partition it added 106 buffers on ``scan_en``.
+
+Not yet run here: the bank's detailed routing and ECO, which the next session starts from this database.
