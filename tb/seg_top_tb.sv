@@ -139,6 +139,16 @@ module seg_top_tb;
   longint axi_cycle;
   longint cycle_limit = 0;
 
+  // Hold the design's assertions off until the power-up reset reaches every unit
+  // A netlist starts from random register values, and a synchronized reset is
+  // not yet asserted in the first cycles.
+  initial begin
+    $assertoff(0);
+    wait (rst_n === 1'b0);
+    repeat (10) @(negedge clk);
+    $asserton(0);
+  end
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.94118;

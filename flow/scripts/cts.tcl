@@ -300,6 +300,68 @@ puts "cts: [sta::endpoint_violation_count min] hold endpoints violated before re
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
   -fields {slew cap fanout} > $build/cts_hold_before.rpt
 
+# Delay the other clocks' trees to the main clock's latency
+# axi_clk is divided from the source of clk outside, with rising edges aligned,
+# and every path between the two is timed; its small tree would otherwise
+# arrive hundreds of ps before clk's. A chain of buffers goes between its port
+# and its tree, a buffer for every 20 ps short, measured again after each round.
+proc clock_mean { name } {
+  set all [::clock_arrival::latencies]
+  if { ![dict exists $all $name] } {
+    return ""
+  }
+  set values {}
+  dict for {pin corners} [dict get $all $name] {
+    lappend values [expr { 1e12 * [slow_seconds $corners] }]
+  }
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+set main_mean [clock_mean clk]
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if { $name == "clk" } {
+    continue
+  }
+  set port [lindex [get_property $clock sources] 0]
+  set port_net [$block findNet [get_name $port]]
+  set bterm [$block findBTerm [get_name $port]]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set y [expr { [$pin_box yMin] - [ord::microns_to_dbu 3.0] }]
+  set chain {}
+  for { set round 0 } { $round < 4 } { incr round } {
+    set short [expr { $main_mean - [clock_mean $name] }]
+    set add [expr { int(round($short / 20.0)) }]
+    puts [format "cts: %s arrives %.1f ps before clk, %d buffers added" $name $short $add]
+    if { $add <= 0 } {
+      break
+    }
+    for { set i 0 } { $i < $add } { incr i } {
+      set index [llength $chain]
+      set buffer [odb::dbInst_create $block $chain_master ${name}_delay_$index]
+      set net [odb::dbNet_create $block ${name}_delayed_$index]
+      $net setSigType CLOCK
+      # Move the port net's loads behind the new buffer
+      foreach iterm [$port_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer
+    }
+    connect_supplies
+    detailed_placement -max_displacement {500 400}
+    estimate_parasitics -placement
+  }
+}
+
 write_db $build/cts_tree.odb
 
 # Repair slew and capacitance that the tree left, then setup, then hold
