@@ -3,7 +3,8 @@ Runs
 
 Each row is one flow run that decided something, with the record that describes it.
 Timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, 30 ps of setup uncertainty and ideal clocks, after placement and repair.
-No run has reached a clock tree or routing yet, so hold, routing overflow and DRC counts do not exist and are marked "not run".
+Rows that reached a clock tree give hold at the fast corner with propagated clocks; routed rows give the flow's own figures on extracted parasitics, and sign-off's where the row says so.
+Overflow is global routing's count of overflowed edges, and DRC the detailed router's markers.
 Area is the core (die for the top) of the floorplan the run used.
 
 .. list-table::
@@ -70,5 +71,46 @@ Area is the core (die for the top) of the floorplan the run used.
      - not run
      - die 357.8 x 298.1
 
-Other records: ``scan.rst`` (chains stitched by location and the shift simulation at every level).
+   * - ``seg_top_place.rst``, trial on the earlier partition outlines
+     - seg_top
+     - ``eeed4f4``
+     - detailed placement
+     - -39.9
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - die 378.2 x 297.0
+   * - ``seg_top_place.rst``, third run
+     - seg_top
+     - ``eeed4f4``
+     - detailed placement, scan stitched
+     - -89.6
+     - -2.3
+     - not run
+     - not run
+     - not run
+     - die 418.1 x 301.3
+   * - ``partitions_route.rst``, edit partition
+     - seg_edit
+     - ``eeed4f4``
+     - routed, ECO, GDS, whole sign-off run
+     - +82.3 (sign-off)
+     - 0
+     - +4.3 ps (sign-off)
+     - 0
+     - 4 (one short at the register file)
+     - core 53.5 x 133.9
+   * - ``partitions_route.rst``, bank partition
+     - seg_bank
+     - ``eeed4f4``
+     - global routing; detailed routing started
+     - -1.9 (global route)
+     - 0.002
+     - -51.4 ps (global route)
+     - 73
+     - not finished
+     - core 139.6 x 141.5
+
+Other records: ``signoff.rst`` (the whole sign-off runs), ``scan.rst`` (chains stitched by location and the shift simulation at every level).
 The two Murphi models and the testbench are described in the specification's section on protocol models and in the review table.

@@ -164,3 +164,49 @@ The cause is the floorplan.
 The top's own logic is 3.8 times its estimate, and the scheduler (about 30,000 cells) does not fit the 48 um east column under the edit partition, so placement spreads it, and the register unit that feeds it, over both the west strip and the east column, about 300 um apart.
 The next floorplan must give the scheduler, the allocator and the merge one region of their own at about 55% (a wider east column), keep ``seg_regs``' configuration registers beside the scheduler, and leave only the AXI engine under the AXI pins.
 Until then the top misses the specification's 941 ps by 659 ps at placement.
+
+Run with the east cluster and the registered candidate destination
+------------------------------------------------------------------
+
+The floorplan now keeps the scheduler, the register unit's core side and the merge together during global placement: they form a group inside a region that covers the whole east column (``u_edit`` included), and the region is removed again after global placement so that repair buffers and the clock tree may go anywhere.
+The east column is 82 um wide, as the plan gives it, and the west strip 26.5 um.
+The expansion also registers its candidate's destination a cycle ahead (commit ``eeed4f4``), so the 256-way credit and enable reads start from a register.
+
+The trial run kept the earlier partition outlines (``build/seg_top_try``, not committed as a layout); the committed run has the routed partitions' outlines (bank 141.8 x 143.6 um, edit 55.6 x 136.1 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run at ``015bf3f``
+     - Trial, earlier outlines
+     - This run
+   * - Die
+     - 357.8 x 298.1 um
+     - 378.2 x 297.0 um
+     - 418.1 x 301.3 um
+   * - Placed cells, SLVT
+     - 56,879, 3.6%
+     - 56,687, 1.5%
+     - 57,659, 3.8%
+   * - Setup WNS (clk)
+     - -659.0 ps
+     - -39.9 ps
+     - -89.6 ps
+   * - Setup TNS (clk)
+     - -122 ns
+     - -0.05 ns
+     - -2.3 ns
+   * - Failing endpoints
+     - about 600
+     - 3
+     - 40
+
+The trial met the placement target (about -47 ps). On the committed outlines the column is taller and the scheduler spreads over 300 um of it, and 40 endpoints fail, all in the scheduler: the context's ``hq_bytes`` (-89.6 ps), the credit array's ``read_stored`` (-83.0 ps), a credit clock-gate enable (-50.5 ps) and the contexts' ``eligible`` flags (-49.5 ps)::
+
+  u_sched/u_context/hq_bytes[6]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)      -89.64 (VIOLATED)
+  u_sched/u_credit/read_stored[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)     -83.04 (VIOLATED)
+  u_sched/u_credit/_21230_/ENA (ICGx1_ASAP7_75t_R)                     -50.45 (VIOLATED)
+  u_sched/u_context/eligible[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)      -49.50 (VIOLATED)
+
+The placement picture above shows this run: the scheduler (red) fills the east column, the register unit's core side (violet) stands beside ``u_edit``, and the merge (teal) lies below ``u_edit`` and in the channels.
