@@ -118,15 +118,20 @@ foreach inst [$block getInsts] {
   }
 }
 set grid [[$block getTech] getManufacturingGrid]
+# A macro may stand up to 24 nm past the core edge, where it was moved onto the
+# routing tracks, and never past the die
+set snap [ord::microns_to_dbu 0.024]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
-  set inside [expr { [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] \
-    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax] }]
+  set inside [expr { [$box xMin] >= [$core xMin] - $snap && [$box yMin] >= [$core yMin] - $snap \
+    && [$box xMax] <= [$core xMax] + $snap && [$box yMax] <= [$core yMax] + $snap \
+    && [$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] \
+    && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax] }]
   set fixed [expr { [$inst getPlacementStatus] in {FIRM LOCKED COVER} }]
   set on_grid [expr { [$box xMin] % $grid == 0 && [$box yMin] % $grid == 0 }]
   verdict [expr { $inside && $fixed && $on_grid }] \
-    "macro $name inside the core, fixed and on the grid"
+    "macro $name inside the core (within 24 nm), fixed and on the grid"
   set expected ""
   foreach {pattern orient} $orientations {
     if { $name == $pattern || [[$inst getMaster] getName] == $pattern } {
