@@ -170,7 +170,7 @@ All macros have typical-only Liberty (218 ps clock to output, 50 ps setup and ho
 Sizes
 -----
 
-Partition outlines are sized for 53% utilization, counted as standard cells and macros over the core area.
+Partition outlines are sized for 53% utilization, counted as standard cells and macros over the core area, unless routing needs more room.
 
 ===========  ===============  ======================  ================  ====================
 Partition    SRAM area (um2)  Cell area, est. (um2)   Core at 53%       Planned outline (um)
@@ -181,9 +181,14 @@ seg_edit     3,090            2,700                   10,920 um2        80 x 140
 
 The cell areas are estimates from the planned counts.
 The flow recomputes each outline from the synthesized area at 53%, and the run records give the figures it used.
-The edit partition synthesizes to about 3,400 cells (612 um2), far below its estimate, so 53% is reached only with an outline exactly as wide as its two SRAM columns and their channel: 47.6 x 155.5 um.
-The east column of the top is then about 48 um wide instead of 82 um, and the bank at a write-buffer depth of 3 comes to 121.9 x 142.0 um.
-The die is about 370 x 308 um (1.2:1), re-derived from the partition outlines, the 12 um channels and the top strips.
+
+Routing sets two outlines apart from that rule.
+The edit partition synthesizes to about 3,400 cells (640 um2), far below its estimate, so its outline is as wide as its two SRAM columns and the channel between them.
+That channel carries about 700 SRAM pin nets to the logic and needs 20 um, so the partition is 55.6 x 136.1 um at 52.0%.
+A bank's pair channels carry about 530 nets each and also need 20 um (12 um for the info SRAM's), and the logic band under the SRAM row must take about 560 port pins on each side, which needs one um of edge for every 12 pins and 8 um clear of the SRAM row.
+The bank is therefore 141.8 x 143.6 um and starts at 45.2%, below the 53% target (design review, R-17).
+
+The die follows from these outlines, the 11.88 um channels, a west strip of 26.5 um and an east column of 82 um: 418.1 x 301.3 um, or 1.39 to 1 against the specification's 1.2 to 1.
 
 Floorplan
 ---------
@@ -192,7 +197,7 @@ Data enters on the west edge and leaves on the east edge, so the floorplan follo
 
 * West strip, about 26 um wide: ingress registers, segmenter and the write-bus launch registers, with the AXI-Lite engine and the reset synchronizers at its north end under the AXI pins.
 * Bank array, 2 x 2 with 12 um channels: ``u_bank0`` north-west, ``u_bank1`` north-east, ``u_bank2`` south-west, ``u_bank3`` south-east. North banks are placed R0 and south banks MX, so every bank has its write port on the west, its read port on the east and its clock and scan pins on the central channel.
-* East column, about 48 um wide (82 um in the first plan, before the edit partition's size was known): ``u_edit`` beside ``u_bank1``, and the scheduler, allocator, link table, credit registers and merge beside ``u_bank3``, with the egress and credit pins on the east edge.
+* East column, 82 um wide: ``u_edit`` beside ``u_bank1``, and the scheduler, the register unit's core side, the link table, credit registers and merge below it, with the egress and credit pins on the east edge. Global placement keeps the scheduler, the register unit's core side and the merge in one region of the column; the allocator finds its own place.
 
 Inside a bank the SRAMs form a row along the north edge in mirrored pairs whose pins face a shared channel, and a logic band runs from the west pins to the east pins below them.
 Inside the edit partition the SRAMs form two columns whose pins face a shared channel opening to the logic, and all pins are on the south edge, facing the scheduler and the merge.

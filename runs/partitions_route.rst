@@ -104,4 +104,4 @@ Sign-off's first run on the routed edit partition found 1,058 scan-enable pins w
 The ECO stage (``flow/scripts/eco.tcl``) frees ``scan_en`` and ``test_mode`` from case analysis, repairs slew, setup and hold on the incremental global route, places only the new cells, reroutes every net of a new or moved cell and every net with a routing marker, and fills again.
 In the edit partition it added 106 buffers on ``scan_en``.
 
-Not yet run here: the bank's detailed routing and ECO, which the next session starts from this database.
+The bank's detailed routing had not finished when this record was written: 13,001 markers after its first round and 3,703 after its fifth, with the ECO stage and the GDS still to follow.

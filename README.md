@@ -39,7 +39,7 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 
 ## What is closed and what is open
 
-The design is not signed off. The edit partition has been routed, taken through the ECO stage and to GDS, and run whole through sign-off in both modes; the bank has been taken through global routing and its detailed routing has started; the top has been placed and its clock tree is being built. Every check that does not pass stands in `signoff/pending` with its figure or reason.
+The design is not signed off. The edit partition has been routed, taken through the ECO stage and to GDS, and run whole through sign-off in both modes; the bank has been taken through global routing and its detailed routing has started; the top has been placed and its clock tree built in two trials (`runs/seg_top_cts.rst`), without timing repair yet. Every check that does not pass stands in `signoff/pending` with its figure or reason.
 
 Closed:
 
@@ -53,7 +53,7 @@ Closed:
 
 Open:
 
-* **Bank and top routing:** the bank's detailed routing and the top's clock tree were still running at the end of this pass; neither has a GDS or a sign-off run yet, nor has flat timing or the top's IR run.
+* **Bank and top routing:** the bank's detailed routing was still running at the end of this pass (3,703 markers after its fifth round), and the top's clock tree misses setup by 573 ps and hold by 168 ps before repair; neither level has a GDS or a sign-off run yet, nor has flat timing or the top's IR run.
 * **Top timing:** -89.6 ps at placement on the new partition outlines (40 endpoints, all in the scheduler's credit and context paths); a trial on the earlier outlines met the target at -39.9 ps.
 * **Top size:** 53,117 cells against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 1.39 to 1 against 1.2 to 1 (R-17).
