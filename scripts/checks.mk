@@ -37,3 +37,8 @@ flat-timing:
 	  test -s $(FLAT_OUT)/flat_$${mode}_$$corner.txt || status=1; \
 	  cat $(FLAT_OUT)/flat_$${mode}_$$corner.txt 2>/dev/null; \
 	done; done; exit $$status
+
+# The floorplan check, seen to fail on spoiled copies of the bank's placed database
+.PHONY: floorplan-bad-inputs
+floorplan-bad-inputs:
+	bash tests/floorplan/run_bad_inputs.sh

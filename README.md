@@ -87,6 +87,7 @@ Other targets:
 | `make -f flow/flow.mk <level>-place` | synthesis, scan swap, floorplan, power grid and placement of one level |
 | `make -f flow/flow.mk <level>-scan_stitch` | scan chains stitched by location on the placed database |
 | `make -f flow/flow.mk <level>-gds` | clock tree, global and detailed routing, the ECO stage and the GDS of one level (the top builds both partitions first) |
+| `make floorplan-bad-inputs` | the floorplan check on spoiled copies of the bank's placed database (a macro past the core edge, a macro turned), each of which it must reject |
 | `make flat-timing` | every level's routed netlist and parasitics timed together, setup at SS and hold at FF in both modes, with clock insertion and skew per level |
 | `make signoff` | every level from the committed files to GDS, the sign-off command at every level, and the project's own checks (hours, outside CI) |
 | `make xcheck`, `make slvt-share`, `make ir-total`, `make copy-latency` | the project's own checks of targets that sign-off does not measure |
