@@ -248,6 +248,7 @@ Partition ports                         659 ps      282 ps, enough for a registe
 ======================================  ==========  =====================================================
 
 The partition split is 70% of the period outside and 30% inside, one set for all four bank placements and one for the edit partition.
+A bank's inputs also arrive at least 3% of the period (28.2 ps) after the clock, so that the hold buffers of its 560 write-port bits stand in the top, where the west strip has room, and not at the bank's crowded west edge.
 The farthest bank (``u_bank0``) has the one cycle I5 to I6 for about 400 um of top wire, which at about 60 ps per 100 um of repeated wire leaves more than half of the cycle.
 
 Verification

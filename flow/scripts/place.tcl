@@ -24,7 +24,8 @@ report_slack repair_design
 # number of moves.
 unset_dont_use {*_ASAP7_75t_SL}
 set_flow_dont_use
-set effort [expr { $level == "seg_top" ? {-repair_tns 100 -max_iterations 1000} : {-repair_tns 100} }]
+set top_moves [expr { [info exists ::env(TOP_REPAIR_MOVES)] ? $::env(TOP_REPAIR_MOVES) : 1000 }]
+set effort [expr { $level == "seg_top" ? "-repair_tns 100 -max_iterations $top_moves" : {-repair_tns 100} }]
 repair_timing -setup -setup_margin 5 {*}$effort
 detailed_placement -max_displacement {500 400}
 optimize_mirroring
