@@ -104,4 +104,14 @@ Sign-off's first run on the routed edit partition found 1,058 scan-enable pins w
 The ECO stage (``flow/scripts/eco.tcl``) frees ``scan_en`` and ``test_mode`` from case analysis, repairs slew, setup and hold on the incremental global route, places only the new cells, reroutes every net of a new or moved cell and every net with a routing marker, and fills again.
 In the edit partition it added 106 buffers on ``scan_en``.
 
-The bank's detailed routing had not finished when this record was written: 13,001 markers after its first round and 3,703 after its fifth, with the ECO stage and the GDS still to follow.
+The bank's detailed routing had not finished when this record was written, and it had stopped converging: 13,001 markers after its first round, 3,703 after its fifth and 3,531 after its seventh, spread over M2 to M5::
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0    137      0    130      0
+  EOL                 82      0    109      0     98      0     26
+  Metal Spacing       91      0    111      0     52      0     27
+  Short              438     49    345      8    338     13     48
+  eolKeepOut         276      0    376      0    650      0    126
+
+The 73 edges of global-routing overflow beside the corner SRAMs were not the only cause: the markers are spread over the band, where the write buffer (1,536 payload flip-flops at depth 3), about 2,400 hold buffers and the 512-bit buses share 57.5 um of height.
+The bank needs more routing room than its 45.2% outline gives, or fewer hold buffers; the ECO stage and the GDS have not run on it.

@@ -53,7 +53,7 @@ Closed:
 
 Open:
 
-* **Bank and top routing:** the bank's detailed routing was still running at the end of this pass (3,703 markers after its fifth round), and the top's clock tree misses setup by 573 ps and hold by 168 ps before repair; neither level has a GDS or a sign-off run yet, nor has flat timing or the top's IR run.
+* **Bank and top routing:** the bank's detailed routing was still running at the end of this pass and had stopped converging (3,531 markers after its seventh round, shorts and spacing spread over M2 to M5), so the bank needs more routing room than its 45.2% outline gives; and the top's clock tree misses setup by 573 ps and hold by 168 ps before repair; neither level has a GDS or a sign-off run yet, nor has flat timing or the top's IR run.
 * **Top timing:** -89.6 ps at placement on the new partition outlines (40 endpoints, all in the scheduler's credit and context paths); a trial on the earlier outlines met the target at -39.9 ps.
 * **Top size:** 53,117 cells against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 1.39 to 1 against 1.2 to 1 (R-17).
