@@ -91,6 +91,16 @@ Area is the core (die for the top) of the floorplan the run used.
      - not run
      - not run
      - die 418.1 x 301.3
+   * - ``seg_top_place.rst``, third run with 4,000 repair moves
+     - seg_top
+     - ``eeed4f4``
+     - detailed placement
+     - -15.4
+     - -0.10
+     - not run
+     - not run
+     - not run
+     - die 418.1 x 301.3
    * - ``partitions_route.rst``, edit partition
      - seg_edit
      - ``eeed4f4``

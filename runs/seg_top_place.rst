@@ -209,4 +209,13 @@ The trial met the placement target (about -47 ps). On the committed outlines the
   u_sched/u_credit/_21230_/ENA (ICGx1_ASAP7_75t_R)                     -50.45 (VIOLATED)
   u_sched/u_context/eligible[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)      -49.50 (VIOLATED)
 
-The placement picture above shows this run: the scheduler (red) fills the east column, the register unit's core side (violet) stands beside ``u_edit``, and the merge (teal) lies below ``u_edit`` and in the channels.
+The worst of these paths ends in an unbuffered wire: ``hq_bytes[6]`` is driven by an AOI21x1 through 19 fF (233 ps of slew, 180 ps of delay), which setup repair had not reached within its bound of 1,000 moves.
+With a bound of 4,000 moves (27 minutes) the same placement comes to -15.4 ps and -0.10 ns, inside the placement target::
+
+  timing: placed         WNS    -15.4 ps  TNS     -101.8 ps
+  place: 57820 cells, 884 SLVT (1.5%), utilization 79.3%
+
+The remaining misses are three scan outputs (up to -15.4 ps, before the chains are stitched) and the credit array's ``read_stored`` and ``credit`` registers (up to -15.0 ps).
+The flow's bound is now 4,000 moves at the top.
+
+The placement picture above shows the run with 1,000 moves: the scheduler (red) fills the east column, the register unit's core side (violet) stands beside ``u_edit``, and the merge (teal) lies below ``u_edit`` and in the channels.

@@ -21,10 +21,10 @@ report_slack repair_design
 # Repair setup, now allowing SLVT where a path needs it
 # Repair on all of the top's failing endpoints ran for hours on the first
 # scheduler, so at the top it works on every failing endpoint for a bounded
-# number of moves.
+# number of moves: 1,000 left the top at -89.6 ps, 4,000 at -15.4 ps (27 minutes).
 unset_dont_use {*_ASAP7_75t_SL}
 set_flow_dont_use
-set top_moves [expr { [info exists ::env(TOP_REPAIR_MOVES)] ? $::env(TOP_REPAIR_MOVES) : 1000 }]
+set top_moves [expr { [info exists ::env(TOP_REPAIR_MOVES)] ? $::env(TOP_REPAIR_MOVES) : 4000 }]
 set effort [expr { $level == "seg_top" ? "-repair_tns 100 -max_iterations $top_moves" : {-repair_tns 100} }]
 repair_timing -setup -setup_margin 5 {*}$effort
 detailed_placement -max_displacement {500 400}
