@@ -26,11 +26,11 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Copy issue to east edge | at most 7 cycles | 6 cycles | `make copy-latency`, and an RTL assertion in every run |
 | Cells, seg_bank (x4) | estimate 19,000 | 13,932 at synthesis (depth 3) | `runs/seg_bank_place.rst` |
 | Cells, seg_edit | estimate 20,000 | 3,437 at synthesis | `runs/seg_edit_place.rst` |
-| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **53,117** at synthesis, 57,659 placed | `runs/seg_top_place.rst` |
+| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **53,117** at synthesis, 57,820 placed | `runs/seg_top_place.rst` |
 | Starting utilization | 53% in both partitions | seg_edit 52.0%, seg_bank **45.2%** (its port pins need a taller band to route, design review R-17) | floorplan check |
 | Die | rectangle, 1.2 to 1 | **418.1 x 301.3 um (1.39 to 1)** | `runs/seg_top_place.rst` |
 | Plain channels | at most 12 um | 11.88 um | floorplan check |
-| SLVT share | at most 32% | 3.8% at the top's placement | `make slvt-share` |
+| SLVT share | at most 32% | 1.5% at the top's placement, 0.1% in the routed edit partition, 0.3% in the bank after its tree | counts of the databases |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.73% VDD, 0.84% VSS (sign-off); top not run | `runs/signoff.rst` |
 | Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level | `runs/scan.rst` |
 | Testbench | every run passes, under 40 s | 12 runs pass in 5.6 s; gate-level runs of the routed edit partition pass | `make bench` |
@@ -59,7 +59,7 @@ Open:
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 1.39 to 1 against 1.2 to 1 (R-17).
 * **Edit partition:** one short at the register file's pins (the kit's view puts its supply stripes 24 nm from them), 16 pins 0.01 ns over the slew limit at FF, and IR drop of 0.84% against its share of 0.5%.
 * **Mutant survivors at the top:** four survive within the bar and still want better tests (the sequence register file's read enable stuck high, an inverted destination match in `seg_sched_context.sv` line 318, a wrong entry of the segmenter's hand-over queue in `seg_segmenter.sv` line 311, and the expansion's squash stuck high).
-* RTL freeze is not declared: the bank and the top have not been routed, and the top's timing calls for more scheduler work.
+* RTL freeze is not declared: the bank and the top have not been routed, so no run has yet shown that the RTL needs no further change.
 
 ## Tools
 
