@@ -70,7 +70,7 @@ The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`)
 ## Test command
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs, in about 15 minutes on 15 cores (14 min 45 s from a clean clone at commit `ef88d0e`, all nine steps passing, with flow runs sharing the machine):
+It runs, in about 15 minutes on 15 cores (14 min 6 s from a clean clone at commit `d2f2852`, all nine steps passing, with flow runs sharing the machine):
 
 * `signoff run signoff/<level>.toml --only lock,design,bench,mutants,coverage` for each level;
 * the flow of `seg_bank` through global placement with its floorplan and scan check (`flow/scripts/check_floorplan.tcl`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
