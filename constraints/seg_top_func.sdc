@@ -49,11 +49,20 @@ set_output_delay {*}$clk_outside -min 0 $egress_out
 set_input_delay {*}$clk_outside -max 376.47 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 
-# clk: scan chains
-set_input_delay {*}$clk_outside -max 376.47 [get_ports scan_in*]
-set_input_delay {*}$clk_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_outside -max 376.47 [get_ports scan_out*]
-set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+# clk: scan chains 0 to 46
+# Chains 0 to 39 run through the partitions and 40 to 46 through the top's clk
+# registers. Chain 47 holds the top's axi_clk registers and takes the AXI
+# budget below.
+set clk_scan_in {}
+set clk_scan_out {}
+for { set bit 0 } { $bit < 47 } { incr bit } {
+  lappend clk_scan_in [get_ports "scan_in\[$bit\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}$clk_outside -max 376.47 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 376.47 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 
 # axi_clk: AXI4-Lite port and its reset, north edge
 set axi_outside [at_mean_arrival axi_clk]
@@ -63,3 +72,9 @@ set_input_delay {*}$axi_outside -max 753 $axi_in
 set_input_delay {*}$axi_outside -min 0 $axi_in
 set_output_delay {*}$axi_outside -max 753 $axi_out
 set_output_delay {*}$axi_outside -min 0 $axi_out
+
+# axi_clk: the top's axi_clk scan chain (47), at the AXI budget
+set_input_delay {*}$axi_outside -max 753 [get_ports {scan_in[47]}]
+set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$axi_outside -max 753 [get_ports {scan_out[47]}]
+set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[47]}]

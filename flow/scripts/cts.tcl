@@ -51,7 +51,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
 # hangs on the output of the tree buffer whose latency, plus the new buffer and
 # the wire to it, comes nearest that target, with a short branch preferred: a
 # long one loads an upper net of the tree and delays its registers. Latencies
-# are at the slow corner.
+# are at the slow corner. In the bank they came 30 to 45 ps after their target,
+# still before the registers. A second pass that hung them again on upper
+# nets of the tree reached the target, but the load it added there delayed
+# the registers, and hold repair took 2,435 buffers instead of 2,175.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -95,6 +98,8 @@ proc box_center { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+set root_net_name [get_name [lindex [get_property [get_clocks clk] sources] 0]]
+
 # The registers' mean latency at the slow corner
 lassign [::clock_arrival::measure clk] clock_name register_pins means
 set register_mean ""
@@ -110,6 +115,11 @@ set buffer_delay 25.0
 # Wire delay of the branch to the new buffer, in ps per um
 set wire_delay 0.4
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# An SRAM's inputs need 50 ps of hold at every corner (the kit's views), which
+# cost about 1,100 hold buffers in the bank with its clock at the registers'
+# mean. Its clock comes 60 ps earlier instead: its input paths start at
+# registers with hundreds of ps of setup slack, and its read paths gain.
+set sram_lead 60.0
 set index 0
 set hung {}
 foreach entry $detached {
@@ -122,6 +132,9 @@ foreach entry $detached {
     close $file
   }
   set target [expr { $register_mean - $own }]
+  if { $master_name ni $partitions } {
+    set target [expr { $target - $sram_lead }]
+  }
   set iterm [$inst findITerm $pin]
   lassign [box_center [$iterm getBBox]] x y
   set best ""
@@ -173,7 +186,7 @@ foreach entry $detached {
   }
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
-  lappend hung [list [$inst getName]/$pin $target]
+  lappend hung [list [$inst getName]/$pin $target $buffer]
   puts [format "cts: %s/%s on macro_clkbuf_%d after %s, target %.1f ps" [$inst getName] $pin \
     $index $feed_name $target]
   incr index
@@ -184,12 +197,19 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {500 400}
 estimate_parasitics -placement
 
+
 # Balance the clock gates' branches
 # The tree builder balances a clock gate's input against the registers, not the
 # branch below the gate, so a gate with a deep or loaded branch clocks its
-# registers late. Such a gate's clock input moves up the tree one buffer at a
-# time while its registers' mean latency is more than 15 ps above the mean of
-# the registers on the free tree.
+# registers late, and a shallow one early. A gate whose registers' mean latency
+# is more than 10 ps from the mean of the registers on the free tree is hung
+# again on the output of the tree buffer that brings that mean nearest the free
+# tree's: the buffer's latency, the wire to the gate (0.4 ps per um) and the
+# gate's own branch below its clock pin, with 0.1 ps per um of wire charged
+# against long branches. Only gates fed by buffers alone move, so that a gate
+# behind another gate keeps its enable. Up to three rounds, measured again
+# after each.
+
 proc clock_driver { iterm } {
   set net [$iterm getNet]
   if { $net == "NULL" } {
@@ -230,6 +250,22 @@ proc slow_seconds { corners } {
   }
 }
 
+# A gate fed through buffers alone from the clock's root net
+proc gate_on_free_tree { gate } {
+  set iterm [$gate findITerm CLK]
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set driver [clock_driver $iterm]
+    if { $driver == "NULL" } {
+      return 1
+    }
+    if { ![string match BUF* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set iterm [$driver findITerm A]
+  }
+  return 0
+}
+
 for { set round 0 } { $round < 3 } { incr round } {
   set all {}
   set by_gate [dict create]
@@ -253,30 +289,64 @@ for { set round 0 } { $round < 3 } { incr round } {
     break
   }
   # Measure against the registers on the free tree where there are enough of
-  # them, since a large late gate pulls the mean of all towards itself
+  # them, since a large gate pulls the mean of all towards itself
   if { [llength $ungated] >= [llength $all] / 10 } {
     set mean [expr { [tcl::mathop::+ {*}$ungated] / [llength $ungated] }]
   } else {
     set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
   }
+  # The taps: every buffer of the tree with its output latency and place
+  set taps {}
+  foreach candidate [tree_buffers $root_net_name] {
+    set latency [slow_latency [$candidate getName]/Y]
+    if { $latency != "" } {
+      lappend taps [list $candidate $latency {*}[box_center [$candidate getBBox]]]
+    }
+  }
   set moved 0
   dict for {gate latencies} $by_gate {
     set gate_mean [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]
-    if { $gate_mean - $mean <= 15.0 } {
+    set error [expr { $gate_mean - $mean }]
+    if { abs($error) <= 10.0 || ![gate_on_free_tree $gate] } {
       continue
     }
     set clock_pin [$gate findITerm CLK]
-    set driver [clock_driver $clock_pin]
-    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+    set pin_latency [slow_latency [$gate getName]/CLK]
+    if { $pin_latency == "" } {
       continue
     }
-    set parent [[$driver findITerm A] getNet]
+    # The latency that the gate's clock pin needs
+    set wanted [expr { $pin_latency - $error }]
+    lassign [box_center [$gate getBBox]] x y
+    set best ""
+    set best_cost 0
+    set best_estimate 0
+    foreach tap $taps {
+      lassign $tap candidate latency cx cy
+      set distance [microns [expr { abs($cx - $x) + abs($cy - $y) }]]
+      set estimate [expr { $latency + $wire_delay * $distance }]
+      set cost [expr { abs($estimate - $wanted) + 0.1 * $distance }]
+      if { $best == "" || $cost < $best_cost } {
+        set best $candidate
+        set best_cost $cost
+        set best_estimate $estimate
+      }
+    }
+    if { $best == "" } {
+      continue
+    }
+    set new_error [expr { $best_estimate - $wanted }]
+    set feed [[$best findITerm Y] getNet]
+    if { abs($new_error) >= abs($error) - 5.0 || [$clock_pin getNet] == $feed } {
+      continue
+    }
     $clock_pin disconnect
-    $clock_pin connect $parent
+    $clock_pin connect $feed
     incr moved
-    puts [format "cts: clock gate %s, %d registers %.1f ps after the mean, moved up from %s" \
-      [$gate getName] [llength $latencies] [expr { $gate_mean - $mean }] [$driver getName]]
+    puts [format "cts: clock gate %s, %d registers %+.1f ps from the mean, hung on %s (expected %+.1f ps)" \
+      [$gate getName] [llength $latencies] $error [$best getName] $new_error]
   }
+  puts "cts: round $round of gate balancing moved $moved gates"
   if { $moved == 0 } {
     break
   }
@@ -292,7 +362,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_slack cts
 foreach entry $hung {
-  lassign $entry pin_name target
+  lassign $entry pin_name target buffer
   puts [format "cts: %s latency %.1f ps, target %.1f ps" $pin_name [slow_latency $pin_name] $target]
 }
 report_worst_slack -min -digits 1
@@ -304,7 +374,9 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digit
 # axi_clk is divided from the source of clk outside, with rising edges aligned,
 # and every path between the two is timed; its small tree would otherwise
 # arrive hundreds of ps before clk's. A chain of buffers goes between its port
-# and its tree, a buffer for every 20 ps short, measured again after each round.
+# and its tree, a buffer for every 20 ps short at first, then for the delay
+# that each buffer was measured to add. A chain that overshoots by more than
+# half a buffer loses buffers from its end. Measured again after each round.
 proc clock_mean { name } {
   set all [::clock_arrival::latencies]
   if { ![dict exists $all $name] } {
@@ -315,6 +387,23 @@ proc clock_mean { name } {
     lappend values [expr { 1e12 * [slow_seconds $corners] }]
   }
   return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+# Take the last buffer off a chain: its loads go back to its input net
+proc chain_remove_last { chain_name } {
+  upvar $chain_name chain
+  set buffer [lindex $chain end]
+  set in_net [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+  set chain [lrange $chain 0 end-1]
 }
 
 set main_mean [clock_mean clk]
@@ -331,14 +420,26 @@ foreach clock [all_clocks] {
   set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set y [expr { [$pin_box yMin] - [ord::microns_to_dbu 3.0] }]
   set chain {}
-  for { set round 0 } { $round < 4 } { incr round } {
+  set per_buffer 20.0
+  set last_short ""
+  set last_count 0
+  for { set round 0 } { $round < 6 } { incr round } {
     set short [expr { $main_mean - [clock_mean $name] }]
-    set add [expr { int(round($short / 20.0)) }]
-    puts [format "cts: %s arrives %.1f ps before clk, %d buffers added" $name $short $add]
-    if { $add <= 0 } {
+    if { $last_short != "" && [llength $chain] != $last_count } {
+      set per_buffer [expr { max(5.0, ($last_short - $short) / ([llength $chain] - $last_count)) }]
+    }
+    set change [expr { int(round($short / $per_buffer)) }]
+    if { $change < 0 } {
+      set change [expr { max($change, -[llength $chain]) }]
+    }
+    puts [format "cts: %s arrives %.1f ps before clk with %d buffers (%.1f ps each), %+d buffers" \
+      $name $short [llength $chain] $per_buffer $change]
+    if { $change == 0 } {
       break
     }
-    for { set i 0 } { $i < $add } { incr i } {
+    set last_short $short
+    set last_count [llength $chain]
+    for { set i 0 } { $i < $change } { incr i } {
       set index [llength $chain]
       set buffer [odb::dbInst_create $block $chain_master ${name}_delay_$index]
       set net [odb::dbNet_create $block ${name}_delayed_$index]
@@ -356,6 +457,11 @@ foreach clock [all_clocks] {
       $buffer setPlacementStatus PLACED
       lappend chain $buffer
     }
+    for { set i 0 } { $i > $change } { incr i -1 } {
+      # The buffer next to the port is the last one made; its loads go back
+      # to the port net
+      chain_remove_last chain
+    }
     connect_supplies
     detailed_placement -max_displacement {500 400}
     estimate_parasitics -placement
@@ -368,7 +474,11 @@ write_db $build/cts_tree.odb
 # At the top, setup repair works on every failing endpoint for a bounded number
 # of moves, as in the place stage.
 repair_design -slew_margin 10 -cap_margin 10
-set effort [expr { $level == "seg_top" ? {-repair_tns 100 -max_iterations 1000} : {-repair_tns 100} }]
+# At the top, 1,000 moves had not finished after 25 minutes: the bound is 300
+# unless TOP_CTS_REPAIR_MOVES says otherwise, and what is left goes to the ECO
+# stage on the routed database.
+set top_moves [expr { [info exists ::env(TOP_CTS_REPAIR_MOVES)] ? $::env(TOP_CTS_REPAIR_MOVES) : 300 }]
+set effort [expr { $level == "seg_top" ? [list -repair_tns 100 -max_iterations $top_moves] : {-repair_tns 100} }]
 repair_timing -setup -setup_margin 5 {*}$effort
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 60
 detailed_placement -max_displacement {500 400}

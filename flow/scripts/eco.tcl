@@ -38,7 +38,10 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-set effort [expr { $level == "seg_top" ? {-repair_tns 100 -max_iterations 1000} : {-repair_tns 100} }]
+# At the top, setup repair is bounded as in the clock-tree stage (300 moves
+# unless TOP_CTS_REPAIR_MOVES says otherwise)
+set top_moves [expr { [info exists ::env(TOP_CTS_REPAIR_MOVES)] ? $::env(TOP_CTS_REPAIR_MOVES) : 300 }]
+set effort [expr { $level == "seg_top" ? [list -repair_tns 100 -max_iterations $top_moves] : {-repair_tns 100} }]
 repair_timing -setup -setup_margin 5 {*}$effort
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 20
 

@@ -65,9 +65,19 @@ if { $cluster != "NULL" } {
 # Spread the cells a little above the floorplan's utilization
 # The top places without timing: its timing-driven mode spent 40 minutes
 # rebuffering a tenth of the 50,000 nets, virtual or not. The place stage repairs it.
+# The bank's logic fills only about a third of its band (its outline is set
+# by its port pins, design review R-17): at the floorplan's density plus 12
+# points it packed into the upper two thirds of the band, and detailed routing
+# stopped at about 3,500 markers there. It spreads over the band at 0.50, with
+# cells inflated where the placer's own global route finds congestion.
 set timing_driven [expr { $level == "seg_top" ? {} : {-timing_driven} }]
-global_placement {*}$timing_driven -density [expr { $target_utilization + 0.12 }] \
-  -pad_left 1 -pad_right 1
+if { $level == "seg_bank" } {
+  set density 0.50
+  lappend timing_driven -routability_driven
+} else {
+  set density [expr { $target_utilization + 0.12 }]
+}
+global_placement {*}$timing_driven -density $density -pad_left 1 -pad_right 1
 connect_supplies
 
 # The cluster's region served global placement only: remove it, so that repair
