@@ -1346,10 +1346,72 @@ module seg_top_tb;
         if (n % 8 == 7)
           note($sformatf("%0d releases done", n + 1));
       end
+
+      // Fill the contexts and the descriptor buffer with copies that have no credit
+      // Two packets to the group take the sixteen contexts. The buffer of eight then holds two
+      // descriptors of the second packet, the unicast packet's, three of the third packet and the first
+      // two of the fourth, so the fourth packet's last descriptor waits for room.
+      note("contexts and descriptor buffer full, a copy-list continuation waiting for room");
+      spend_credits(dests);
+      void'(send_packet(32'h8000_0001, 64));
+      void'(send_packet(32'h8000_0001, 64));
+      void'(send_packet(32'(dests[0]), 64));
+      void'(send_packet(32'h8000_0001, 64));
+      void'(send_packet(32'h8000_0001, 64));
+      repeat (200) @(negedge clk);
+      release_in_turn(dests);
+      drain(5000);
+
+      // Fill the packet slots and the hand-over queue, then read one bank in every cycle
+      // Nine one-cell packets to the group land in one bank, with three cells to the disabled destination
+      // between them. Expansion stops at the second, which leaves sixteen slots taken, so the three
+      // one-cell packets after them wait in the hand-over queue. The unicast packet is sent once the
+      // reads have started, so its cell waits in that bank's write buffer as the queue's fourth entry.
+      note("packet slots and hand-over queue full, one bank read in every cycle");
+      spend_credits(dests);
+      for (int n = 0; n < 9; n++) begin
+        void'(send_packet(32'h8000_0001, 64));
+        if (n < 8)
+          void'(send_packet(32'(off), 192));
+      end
+      for (int n = 0; n < 3; n++)
+        void'(send_packet(32'(off), 64));
+      while (beats.size() > 0 || current_beat != null)
+        @(negedge clk);
+      repeat (100) @(negedge clk);
+      release_in_turn(dests);
+      repeat (4) @(negedge clk);
+      void'(send_packet(32'(unicast), 64));
       drain(20000);
       check_counters(0);
       check_sequences({dests, unicast});
     endtask
+
+    // Hold the returns of the group's destinations and spend their credits
+    task automatic spend_credits(input int dests[$]);
+      while (model.outstanding() > 0 || beats.size() > 0 || current_beat != null)
+        @(negedge clk);
+      repeat (20) @(negedge clk);
+      foreach (dests[i])
+        hold[dests[i]] = 1;
+      for (int k = 0; k < credit_limit; k++)
+        void'(send_packet(32'h8000_0001, 64));
+      while (model.outstanding() > 0 || beats.size() > 0 || current_beat != null)
+        @(negedge clk);
+      repeat (30) @(negedge clk);
+    endtask
+
+    // Return the held credits one destination at a time in turn, one in every cycle
+    function void release_in_turn(int dests[$]);
+      for (int k = 0; k < credit_limit; k++)
+        foreach (dests[i])
+          if (held[dests[i]] > 0) begin
+            held[dests[i]]--;
+            schedule_credit(dests[i], cycle);
+          end
+      foreach (dests[i])
+        release_held(dests[i]);
+    endfunction
 
     task automatic run_dr2_leak();
       int dests [$];
@@ -1774,6 +1836,8 @@ module seg_top_tb;
       int dests [$];
       int pair_dests [$];
       int list [$];
+      int twice;
+      int taken;
       pick_dests(8, dests);
       configure(dests, 8);
       list = dests[0:5];
@@ -1860,6 +1924,28 @@ module seg_top_tb;
         end
       drain(15000);
       check_credit_levels(pair_dests);
+
+      // Take a destination listed twice down to its last credit
+      // Its level is made odd first. The second copy of each packet is created in the cycle that the
+      // first one issues, so the last packet's second copy starts from the count of zero that the first left.
+      twice = dests[4];
+      list = {twice, twice};
+      set_list(TABLE_A, 72, descriptor(list, 0, 1));
+      note($sformatf("one-cell packets to destination %0d listed twice, down to its last credit", twice));
+      hold[twice] = 1;
+      taken = received[twice];
+      if (credit_limit % 2 == 0)
+        void'(send_packet(32'(twice), 64));
+      for (int n = 0; n <= credit_limit / 2; n++) begin
+        repeat (40) @(negedge clk);
+        void'(send_packet(32'h8000_0048, $urandom_range(1, 64)));
+      end
+      repeat (200) @(negedge clk);
+      if (received[twice] - taken != credit_limit)
+        fail($sformatf("destination %0d listed twice took %0d cells with its returns held, expected its limit of %0d",
+                       twice, received[twice] - taken, credit_limit));
+      release_held(twice);
+      drain(5000);
       check_counters(0);
       check_sequences(dests);
     endtask
