@@ -9,7 +9,12 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # The routing layers are those that timing.tcl sets
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 30 -verbose 1
+# The bank stops improving at about 3,300 markers after its second round, in
+# its logic band (design review R-17), so ten rounds bound it to about an hour;
+# what is left is recorded and goes to sign-off. Every round writes its markers.
+set end_iteration [expr { $level == "seg_bank" ? 10 : 30 }]
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $end_iteration \
+  -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/antenna.rpt
 
 write_db $build/route_unfilled.odb

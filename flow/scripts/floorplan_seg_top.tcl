@@ -69,6 +69,13 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin \
     [expr { $core_margin + $core_width }] [expr { $core_margin + $core_height }]]
 source $platform/openRoad/make_tracks.tcl
+
+# Move the M4 tracks up by half a pitch
+# The banks stand four rows above the die's edge, which is 24 nm off the kit's
+# M4 grid, so their M4 pins (one every 48 nm on the west and east edges) lay
+# between the top's tracks, and the router found no access to two of them.
+odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.036 -y_pitch 0.048
 puts [format "floorplan: west strip %.2f um, east column %.2f um, channels %.2f um" \
   $strip_width $column_width $channel]
 

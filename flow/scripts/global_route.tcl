@@ -25,7 +25,18 @@ estimate_parasitics -global_routing
 report_slack global_route
 
 # Repair on the routed estimate, then legalize and reroute what moved
+# At the top, slew and capacitance repair sees the scan enable and the test
+# mode too: the functional constraints hold both constant, which leaves the
+# scan enable (about 10,700 flops) unbuffered until the ECO stage, whose
+# reroute would then touch every scan flop.
+set test_ports [expr { $level == "seg_top" ? {scan_en test_mode} : {} }]
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin 10 -cap_margin 10
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 # At the top, setup repair is bounded as in the clock-tree stage (300 moves
 # unless TOP_CTS_REPAIR_MOVES says otherwise)
 set top_moves [expr { [info exists ::env(TOP_CTS_REPAIR_MOVES)] ? $::env(TOP_CTS_REPAIR_MOVES) : 300 }]
