@@ -97,6 +97,40 @@ Sign-off traced one of them to a short between ``rf_write_data[6]`` and VSS at t
      - +78.7 ps
      - +4.3 ps
 
+Bank, second pass
+-----------------
+
+The markers of the first pass were read round by round (``-drc_report_iter_step``) in a restarted run: 1,950 of 2,025 lay within 3 um of the west and east edges, between y = 39 and 50 um, the upper end of the port pin band.
+The pin placer, asked only for pins one track apart, had put the pins nearest the logic on every M2 and M4 track there, about 45 pins per um against 12 on average, and the global-routing overflow of both passes was in the same gcells.
+The pins now stand at least three tracks apart, which spreads them over the whole band (7 to 16 per um), and the band itself is unchanged.
+
+The placement was also changed: at the floorplan's density plus 12 points, the logic filled only the upper two thirds of the band, so the bank now places at a density of 0.50, routability-driven.
+The clock tree gives the SRAM clock pins a 60 ps lead for their 50 ps input hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seg_bank
+     - First pass
+     - Second pass
+   * - Placed setup WNS (SS)
+     - +91.9 ps
+     - +80.5 ps
+   * - Hold buffers at the tree, at global route
+     - about 2,400, not counted
+     - 2,791, 796
+   * - Global-routing overflow
+     - 73 edges, 33 minutes
+     - none, 8 minutes
+   * - Detailed-routing markers after rounds 1 to 8
+     - 13,001 after round 1, 3,531 after round 7, then stopped
+     - 3,822, 856, 734, 99, 12, 1, 1, 0
+   * - Setup WNS at global route, after repair
+     - +20.4 ps
+     - +35.0 ps
+
+The second pass ran with ``make -f flow/flow.mk seg_bank-detail_route`` at ``b6ce905`` with the pin spacing of the working tree (committed with this record).
+
 ECO
 ---
 

@@ -50,3 +50,41 @@ Hold misses are scan shift paths (``SI`` pins) between registers up to 170 ps ap
 
 Setup repair on 784 endpoints had not finished its first pass after 25 minutes, so the run was stopped; the top has no routed database yet.
 The next runs want a tree built from the centre of the bank array with its gated branches balanced to the free tree in both directions, a chain that is trimmed when it overshoots, and the scan output registers placed at the south edge.
+
+Third run
+---------
+
+Run in ``build/seg_top_r1`` on the placement of ``build/seg_top_try2`` (4,000 repair moves, -15.4 ps), with the clock-tree stage of ``5e7dccf``: gates balanced in both directions, SRAM clock pins 60 ps before the registers' mean, and a trimmed ``axi_clk`` chain.
+The bank's views came from its clock-tree database (insertion 257.5 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Value
+   * - Registers' mean latency (SS)
+     - 668.1 ps
+   * - Bank clock pins, target 410.6 ps
+     - 402.0 to 426.8 ps
+   * - Edit clock pin, target 531.5 ps
+     - 526.5 ps
+   * - Gates moved by the balancing, rounds 1 to 3
+     - 339, 229 and 179
+   * - ``axi_clk`` chain
+     - 27 buffers (97.7 ps late), then 23 (1.3 ps early)
+   * - Before repair: setup, hold (FF), hold endpoints
+     - -407.2 ps, -344.1 ps, 3,041
+   * - Repair: setup moves, hold buffers
+     - 300 (bounded), 10,421 for 4,288 endpoints
+   * - After repair: setup WNS and TNS, hold
+     - -132.0 ps and -12.2 ns, -1.0 ps
+   * - Stage time
+     - 2,384 s
+
+The gate balancing did not settle: each round moved fewer gates, but every move loads a tap that other gates also hang on.
+The worst setup path after repair ends at a clock-gate enable in the credit array (``u_sched/en_data[7]`` to ``u_sched/u_credit``).
+Most hold endpoints are scan inputs: the liberty's scan-input checks carry ``when`` conditions on ``SE``, and the timer checks them whatever the case analysis, so every stitched pair of flops whose clocks arrive more than about 25 ps apart at FF needs a buffer.
+
+Global routing then stopped in pin access: no access point for ``rd_addr[0]`` of ``u_bank0`` and ``u_bank2`` (DRT-0073).
+The banks stand four rows (1.08 um) above the die's edge, which is 24 nm off the kit's 48 nm M4 grid, so every M4 pin of every bank lay between the top's M4 tracks.
+The top's M4 tracks now start at 36 nm instead of 12 nm (``flow/scripts/floorplan_seg_top.tcl``), which puts all four banks' M4 pins on track in both orientations, and the link SRAM is moved onto the new tracks by the floorplan.

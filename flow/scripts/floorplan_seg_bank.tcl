@@ -115,7 +115,10 @@ set middle [expr { $die_width / 2.0 }]
 pin_group bottom [expr { $middle - 20.0 }] [expr { $middle + 20.0 }] \
   {clk rst_n scan_en test_mode scan_in* scan_out*}
 # Side pins go on M2 and M4, which both cross the west and east edges
-place_pins -hor_layers {M2 M4} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+# They stand at least three tracks apart. With one, the pin placer packed the
+# pins nearest the logic onto every track in the top 11 um of the band, and
+# about 1,900 of the 2,000 markers left by detailed routing lay there.
+place_pins -hor_layers {M2 M4} -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 
 # Insert taps, and cut rows inside the macro halos
 # Rows in the SRAM pin channels are short and get an end tap at each end.

@@ -77,6 +77,12 @@ if { $level == "seg_bank" } {
 } else {
   set density [expr { $target_utilization + 0.12 }]
 }
+# The top stops at 25% overflow. Below that, with the banks' spread pins, its
+# top-level region diverged once the east cluster had converged (GPL-0305 in
+# two runs, overflow rising from 0.22 to 0.9); detailed placement legalizes.
+if { $level == "seg_top" } {
+  lappend timing_driven -overflow 0.25
+}
 global_placement {*}$timing_driven -density $density -pad_left 1 -pad_right 1
 connect_supplies
 

@@ -23,7 +23,10 @@ set srams [lsort -unique $srams]
 # lies as far as it can from the nearest strap pair.
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
+# The edit partition's straps stand 2.7 um apart: at 5.4 um its static drop
+# was 0.84% against its share of 0.5%, most of it along the M1 and M2 rails.
+# The bank's SRAM pin edges leave no offset at 2.7 um that keeps 0.5 um clear.
+set strap_pitch [expr { $level == "seg_edit" ? 2.7 : 5.4 }]
 set pair_width [expr { 2 * $strap_width + $strap_spacing }]
 set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
 set edges {}
