@@ -30,7 +30,7 @@ report_worst_slack -min -digits 1
 # Note every cell's place, to find what the repairs move
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair on the incremental global route
@@ -58,20 +58,67 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Reroute every net of a new, moved or resized cell
-set touched [dict create]
+# Reroute every net of a new, moved or resized cell, and of its neighbours
+# A new cell can take the only access point of a neighbour's pin, and the
+# router then stops on that pin (DRT-1231) if the neighbour's old wire stays.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [$inst getLocation] } {
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if { [dict exists $before $name] && [dict get $before $name] == $now } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+  lappend changed $inst
+}
+set bin_size [ord::microns_to_dbu 2.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins "[expr { [$box xMin] / $bin_size }] [expr { [$box yMin] / $bin_size }]" $inst
+}
+set halo [ord::microns_to_dbu 1.0]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set column [expr { [$box xMin] / $bin_size }]
+  set row [expr { [$box yMin] / $bin_size }]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr { $column + $dx }] [expr { $row + $dy }]"
+      if { ![dict exists $bins $key] } {
+        continue
+      }
+      foreach other [dict get $bins $key] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] + $halo >= [$box xMin] && [$other_box xMin] - $halo <= [$box xMax]
+             && [$other_box yMax] + $halo >= [$box yMin] && [$other_box yMin] - $halo <= [$box yMax] } {
+          dict set neighbours [$other getName] $other
+        }
+      }
     }
   }
 }
+# A neighbour's clock net stays as routed
+set touched [dict create]
+foreach name [dict keys $neighbours] {
+  if { [lsearch -exact $changed [dict get $neighbours $name]] >= 0 } {
+    dict unset neighbours $name
+  }
+}
+foreach inst [concat $changed [dict values $neighbours]] {
+  set neighbour [dict exists $neighbours [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || ($neighbour && [$net getSigType] == "CLOCK") } {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: [llength $changed] cells new, moved or resized, [dict size $neighbours] cells beside them"
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] == "NULL" } {
     dict set touched [$net getName] $net
