@@ -45,6 +45,40 @@ set effort [expr { $level == "seg_top" ? [list -repair_tns 100 -max_iterations $
 repair_timing -setup -setup_margin 5 {*}$effort
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 20
 
+# Buffer the input ports that reach logic directly
+# The scan inputs had no loads when the ports were buffered at placement, so a
+# chain's first flop hangs on its port unless hold repair put a buffer there.
+# The scan enable and the test mode are held in every mode and left as nets.
+# The buffers come after repair, since the incremental global route has no
+# route for their nets yet (EST-0005); each adds delay to a hold path only.
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 2.0]
+set port_index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL"
+       || [$bterm getName] in {scan_en test_mode} } {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set direct 1
+    }
+  }
+  if { !$direct } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset) }]
+  incr port_index
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name port_buffer_$port_index -net_name port_net_$port_index \
+    -location [list [microns $x] [microns $y]]
+  puts "eco: port [$bterm getName] buffered"
+}
+
 # Legalize the new cells only
 foreach inst [$block getInsts] {
   if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
