@@ -1,50 +1,58 @@
 Sign-off runs
 =============
 
-Whole runs of the sign-off command (``signoff run signoff/LEVEL.toml -j 4``), both modes, on the routed database after the ECO stage.
-Only the edit partition has reached one in this pass; the bank and the top are not routed yet.
+Whole runs of the sign-off command (``signoff run signoff/LEVEL.toml``), both modes, on the routed database after the ECO stage.
+The edit partition passes; the bank's last run and its recorded run are described below; the top has not been routed.
 
 Edit partition
 --------------
 
-Run on the routed edit partition at commit ``eeed4f4`` with the ECO stage of ``ff655ee``, before the testbench's assertions were held off for the power-up reset (``b828e98``).
-Seventeen checks failed only because their pending rows were stale (nothing failed under them), and those rows have been narrowed to the bank and the top since.
-The open items, in the tool's own lines::
+The edit partition was built again with the flow at ``0e00454``: its M5 straps 2.7 um apart, and an ECO stage that also reroutes the nets of every cell within 1 um of a changed one.
+``signoff run signoff/seg_edit.toml --record`` then passed::
 
-  OPEN  lvs          6 of 7 items passed
-        fail shorts: 1 shorts: VDD to VSS to rf_write_data[6]
-  OPEN  electrical   11 of 13 items passed
-        fail slew/func/FF: 16 pins over; worst _2796_/A 0.3298 ns (at most 0.32)
-  OPEN  routing      4 of 6 items passed
-        fail shorts: 2 shorts: VDD to rf_write_data[6] on V4 at 17.724 20.748 um, VSS to rf_write_data[6] on V4 at 17.724 31.836 um
-  OPEN  ir           0 of 2 items passed
-        fail drop/VDD: 0.72543 % (at most 0.5), 5.08 mV at clkbuf_3_1_0_clk (20.412, 18.63)
-        fail drop/VSS: 0.84043 % (at most 0.5), 5.88 mV at macro_clkbuf_3 (20.25, 49.14)
-  OPEN  gatesim      0 of 24 items passed
-        fail synth/test=workload: fails from seed1, seed2, seed3: %Error: seg_merge.sv:117: Assertion failed
+  SIGNOFF PASS seg_edit: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The gate-level runs failed at time 0, when netlist registers start at random and the synchronized reset is not yet asserted; the merge's assertions then fired.
-With the testbench holding the design's assertions off for the first ten cycles of the power-up reset, ``signoff run signoff/seg_edit.toml --only gatesim`` passes all 24 items.
-The routing and LVS short is at the register file's pins, where the kit's view draws its M4 supply stripes 24 nm from the pins.
+The run before it, without ``--record``, failed only on its pending rows for routing, LVS and electrical, under which nothing failed any more, and on the missing record.
+Its figures are in ``runs/signoff.csv``:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - First run (``eeed4f4``)
+     - Recorded run
    * - Setup slack, hold slack
      - +82.3 ps, +4.3 ps
+     - +62.6 ps, +6.4 ps
+   * - Static IR drop, VDD and VSS
+     - 0.73%, 0.84%
+     - 0.29%, 0.43%
+   * - Shorts at the register file
+     - 1 (``rf_write_data[6]``)
+     - none
+   * - Pins over the slew limit at FF
+     - 16
+     - none
    * - Power (typical, sustained workload)
      - 24.83 mW
-   * - Die, core
-     - 7,568.8 um2, 7,159.4 um2
-   * - Cells at synthesis
-     - 3,437
+     - 24.82 mW
    * - Wire length
      - 58,414 um
-   * - Timed endpoints
-     - 5,624
+     - 59,592 um
 
-Passed: lock, size, design, coverage, bench, mutants, and (their only failures being stale pending rows) antenna, grid, placement, structure, crossings, equiv, parasitics, corners, slack, exceptions, clocks, constrained, sdc, rtl, power, macros and drc.
-Not applicable: frozen, rebuilt, levels, goals, faults.
-``runs/signoff.csv`` has no row yet, since no level passes.
+In the run between the two, built before the ECO stage rerouted neighbours, the short had moved to ``rf_write_data[11]`` and 5 pins were 0.003 ns over the slew limit.
+The kit's view of ``fakeregfile_128x64`` draws its M4 supply stripes at the height of its M4 pins, 24 nm inside them, so the short may come back with another route; the check is in every run.
+
+The first run's gate-level failures came from netlist registers starting at random before the synchronized reset; the testbench now holds the design's assertions off for the first ten cycles of the power-up reset, and every gate-level run has passed since.
+
+Bank partition
+--------------
+
+The bank's first whole run, on the layout of its second pass (``runs/partitions_route.rst``) after its first ECO, failed only on these items besides its stale pending rows::
+
+  fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[5], scan_in[6], scan_in[7]
+  fail hold/func/SS: -0.019533 ns (at least 0), scan_in[7] to rsp_data[89]$_SDFF_PP0_/SI; 5 of 8471 endpoints miss
+
+DRC, LVS, routing, IR, gate-level simulation and the rest passed.
+The scan inputs had no loads when the ports were buffered at placement, so a chain's first flop hung on its port.
+The ECO stage now puts a buffer beside every such port after hold repair; the bank's ECO was run again with it (``scan_in[5]`` to ``scan_in[7]`` buffered, 0 routing markers, setup +35.0 ps).

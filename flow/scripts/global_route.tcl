@@ -19,7 +19,10 @@ pin_access
 # With congestion left, the router still writes its routes, and its report file
 # lists each overflowed edge; the stage fails on that list below.
 file delete -force $build/congestion.rpt $build/congestion_repaired.rpt
-global_route -congestion_iterations 30 -congestion_report_file $build/congestion.rpt \
+# The top's congestion rounds took three minutes each, so it stops after ten and
+# writes its overflow every second round
+set rounds [expr { $level == "seg_top" ? {10 -congestion_report_iter_step 2} : 30 }]
+global_route -congestion_iterations {*}$rounds -congestion_report_file $build/congestion.rpt \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_slack global_route
@@ -76,6 +79,9 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
   >> $build/global_route_paths.rpt
 write_db $build/global_route.odb
-if { $overflow > 200 } {
+# A trial may raise the limit (GRT_MAX_OVERFLOW) to see how detailed routing
+# copes; the run record then says so
+set limit [expr { [info exists ::env(GRT_MAX_OVERFLOW)] ? $::env(GRT_MAX_OVERFLOW) : 200 }]
+if { $overflow > $limit } {
   error "global_route: $overflow edges of overflow left, see the congestion reports"
 }

@@ -1,0 +1,72 @@
+Top level to global routing
+===========================
+
+The top was built again from its synthesized netlist in ``build/seg_top_r3``, stage by stage with the flow's own scripts at ``0e00454`` (``flow/scripts/run_stage.sh``, four to six threads), on the routed bank's pins and the edit partition's views.
+The netlist is the one synthesized for ``build/seg_top`` before the scan-port budget of chain 47 moved to ``axi_clk``; synthesis reads only the clock periods from the constraints.
+Figures are the flow's own at SS with placement parasitics, unless they say otherwise.
+
+Floorplan
+---------
+
+The first trial run from the old placement stopped in pin access at global routing (DRT-0073, ``u_bank0`` and ``u_bank2`` ``rd_addr[0]``).
+The banks stand four rows above the die's edge, 24 nm off the kit's M4 grid, so every M4 pin of every bank lay between the top's M4 tracks.
+The top's M4 tracks now start at 36 nm, which puts the banks' pins on track in both orientations, and the link SRAM moved by 24 nm onto the new tracks.
+
+Placement
+---------
+
+With the banks' pins spread over their band, global placement diverged twice (GPL-0305): the east cluster's region converged at its 343rd iteration, and the rest of the core then rose from 22% overflow to 90%.
+The top now stops global placement at 25% overflow, reached at the 329th iteration, and detailed placement legalizes the rest.
+Repair at the place stage (4,000 moves) took the top from -794.3 ps to -5.1 ps (TNS -0.05 ns), with 57,218 cells and 1.2% SLVT.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Value
+   * - Registers' mean latency
+     - 669.3 ps
+   * - Bank clock pins, target 409.7 ps
+     - 422.3 to 424.2 ps
+   * - Edit clock pin, target 542.6 ps
+     - 558.6 ps
+   * - Link SRAM clock pin, target 609.3 ps
+     - 626.4 ps
+   * - Gates moved by the balancing, rounds 1 to 3
+     - 329, 180 and 116
+   * - ``axi_clk`` chain
+     - 23 buffers, 7.2 ps late
+   * - Before repair: setup WNS, hold WNS, hold endpoints
+     - -449.2 ps, -348.4 ps, 4,946
+   * - Repair: hold buffers
+     - 15,567 for 5,824 endpoints
+   * - After repair: setup WNS and TNS, hold WNS
+     - -91.4 ps and -5.8 ns, -2.8 ps
+   * - Stage time
+     - 2,625 s
+
+Hold repair added more cells than the bank array's own logic: 15,567 buffers, nearly all on scan inputs.
+Every stitched pair of flops whose clocks arrive more than about 25 ps apart at FF needs one, and the tree spreads the registers over about 100 ps.
+
+Global routing
+--------------
+
+The first global routing, with 30 congestion rounds of about three minutes each, was stopped after its fourth round; the stage now stops the top after ten rounds and writes the overflow every second round.
+After two rounds the congestion report held 18,782 overflowed edges with 92,806 tracks of overflow in all, 10,000 of them horizontal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (20 um bins)
+     - Overflowed edges
+   * - East column beside and below the edit partition (x 320 to 420 um, y 160 to 240 um)
+     - about 6,000
+   * - Crossing of the bank channels (x 160 to 180 um, y 120 to 160 um)
+     - about 2,500
+
+The partitions block M1 to M5 over about two thirds of the core, so the top routes its 53,000 cells and their hold buffers in the west strip, the east column and two 11.9 um channels, with M6 and M7 above the banks.
+The top cannot be routed on this floorplan; detailed routing was not started.
+It wants more room in the east column, far fewer hold buffers (scan chains stitched with the tree's latencies in view, or a tree with less spread), and the top's size brought towards its ceiling of 42,000 cells (design review R-18).
