@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
-A second review of the plan added five cases (R-12 to R-16), and routing the bank found one more (R-17).
+A second review of the plan added five cases (R-12 to R-16), and routing the bank and the top found two more (R-17, R-18).
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -99,4 +99,9 @@ A run named here is a run of the top-level testbench (``+test=NAME``) unless it 
      - The bank outline at 53% (about 120 x 140 um) cannot be routed. The logic band under the SRAM row is 36 to 55 um tall, and its west and east edges must take about 560 port pins each beside the input registers and their hold buffers, while each pair of SRAMs sends about 530 pin nets through a 12 um channel. Global routing overflowed at both pin edges and at the channel mouths.
      - high
      - Pair channels of 20 um and an info channel of 12 um, a band of one um for every 12 pins plus 10 um clear of the SRAM corners, and input hold budgets of 3% of the period so that the write port's hold buffers stand in the top. The bank starts at 45.2% (141.8 x 143.6 um), and the die grows to about 418 x 301 um (1.39:1 against 1.2:1).
-     - Global routing of the bank (``make -f flow/flow.mk seg_bank-global_route``) and the floorplan check, which lists the utilization miss.
+     - Global routing of the bank (``make -f flow/flow.mk seg_bank-global_route``) and the floorplan check, which lists the utilization miss. Routing the bank later showed that the pin placer had packed the pins nearest the logic onto every track at the top of the band; with the pins at least three tracks apart, the bank routes with no overflow and no markers at 45.2%. Whether it would now route at 53% has not been tried.
+   * - R-18
+     - The top cannot be routed on its floorplan. After placement (-5.1 ps) and the clock tree (15,567 hold buffers, nearly all on scan inputs), global routing left 15,189 overflowed edges after ten rounds, most in the east column beside the edit partition and at the crossing of the bank channels. The partitions block M1 to M5 over about two thirds of the core, and the top holds 53,000 cells against a ceiling of 42,000.
+     - high
+     - None yet. The east column needs more room, the scan chains need stitching with the tree's latencies in view (or a tree with less spread) to remove most hold buffers, and the top's size needs to come down towards its ceiling.
+     - Global routing of the top (``runs/seg_top_route.rst``).

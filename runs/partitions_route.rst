@@ -149,3 +149,21 @@ The bank's detailed routing had not finished when this record was written, and i
 
 The 73 edges of global-routing overflow beside the corner SRAMs were not the only cause: the markers are spread over the band, where the write buffer (1,536 payload flip-flops at depth 3), about 2,400 hold buffers and the 512-bit buses share 57.5 um of height.
 The bank needs more routing room than its 45.2% outline gives, or fewer hold buffers; the ECO stage and the GDS have not run on it.
+
+The bank's first ECO on its second-pass layout stopped in detailed routing on a pin without access point (DRT-1231, ``check_payload[149]$_DFF_P_/D``): a new buffer had taken the only access to a neighbour's pin, whose old wire stayed.
+The stage now also reroutes every net of a cell within 1 um of a new, moved or resized one (a neighbour's clock net excepted).
+In the bank that was 414 changed cells and 8,384 beside them, 11,116 nets in all, and the reroute ended with no markers in 31 minutes; in the edit partition it cleared the short at the register file.
+After hold repair, the stage also buffers every input port that reaches a cell other than a buffer, which the bank's scan inputs 5 to 7 did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seg_bank, second pass
+     - Setup WNS (SS)
+     - Hold WNS
+   * - routed, extracted (flow)
+     - +107.2 ps
+     - -18.3 ps
+   * - after the ECO stage (flow, global-route parasitics)
+     - +35.0 ps
+     - +5.2 ps

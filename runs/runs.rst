@@ -121,6 +121,36 @@ Area is the core (die for the top) of the floorplan the run used.
      - 73
      - not finished
      - core 139.6 x 141.5
+   * - ``partitions_route.rst``, bank, second pass
+     - seg_bank
+     - ``eeed4f4``
+     - routed, ECO, GDS, whole sign-off run
+     - +35.0 (ECO stage)
+     - 0
+     - -11.5 ps at SS on 2 scan inputs (sign-off)
+     - 0
+     - 0
+     - core 139.6 x 141.5
+   * - ``signoff.rst``, edit partition, recorded
+     - seg_edit
+     - ``eeed4f4``
+     - routed, ECO, GDS, SIGNOFF PASS
+     - +62.6 (sign-off)
+     - 0
+     - +6.4 ps (sign-off)
+     - 0
+     - 0
+     - core 53.5 x 133.9
+   * - ``seg_top_route.rst``
+     - seg_top
+     - ``eeed4f4``
+     - clock tree, global routing stopped after ten rounds
+     - -91.4 (after the tree)
+     - -5.8
+     - -2.8 ps (after the tree)
+     - 15,189
+     - not run
+     - die 418.1 x 301.3
 
 Other records: ``signoff.rst`` (the whole sign-off runs), ``scan.rst`` (chains stitched by location and the shift simulation at every level).
 The two Murphi models and the testbench are described in the specification's section on protocol models and in the review table.

@@ -11,13 +11,13 @@ The documents in `doc/` are the design specification, the interface (every port 
 
 ## Targets and results
 
-Figures are from the RTL at commit `eeed4f4` and the testbench at `b828e98`, unless the row names another run; the run records are in `runs/` (`runs/runs.rst` has the table of runs, `runs/signoff.rst` the sign-off runs).
+Figures are from the RTL at commit `eeed4f4`, the testbench at `cdda808` and the flow at `0e00454`, unless the row names another run; the run records are in `runs/` (`runs/runs.rst` has the table of runs, `runs/signoff.rst` the sign-off runs).
 Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty and ideal clocks, so it is not a sign-off figure; sign-off figures say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup WNS | 941.18 ps period (placement target: WNS no worse than about -47 ps) | seg_bank +91.9 ps, seg_edit +95.0 ps, seg_top -15.4 ps (TNS -0.10 ns) | `runs/seg_top_place.rst`, `runs/partitions_route.rst` |
-| Core clock, sign-off | setup and hold met in both modes at SS and FF | seg_edit +82.3 ps setup, +4.3 ps hold; bank and top not routed yet | `runs/signoff.rst` |
+| Core clock, placed setup WNS | 941.18 ps period (placement target: WNS no worse than about -47 ps) | seg_bank +80.5 ps, seg_edit +95.0 ps, seg_top -5.1 ps (TNS -0.05 ns) | `runs/partitions_route.rst`, `runs/seg_top_route.rst` |
+| Core clock, sign-off | setup and hold met in both modes at every corner | seg_edit +62.6 ps setup, +6.4 ps hold (SIGNOFF PASS); seg_bank: hold misses by 11.5 ps at SS on 2 scan-input endpoints; top not routed | `runs/signoff.rst`, `runs/signoff.csv` |
 | Copy rate, sustained workload | at least 99% | 99.9% | `make bench`, run `workload` |
 | Ingress rate, sustained workload | at least 99% | 100.0% | `make bench`, run `workload` |
 | Both rates, 64-byte packets | at least 99% | 100.0%, 100.0% | run `cells64` |
@@ -30,36 +30,36 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Starting utilization | 53% in both partitions | seg_edit 52.0%, seg_bank **45.2%** (its port pins need a taller band to route, design review R-17) | floorplan check |
 | Die | rectangle, 1.2 to 1 | **418.1 x 301.3 um (1.39 to 1)** | `runs/seg_top_place.rst` |
 | Plain channels | at most 12 um | 11.88 um | floorplan check |
-| SLVT share | at most 32% | 1.5% at the top's placement, 0.1% in the routed edit partition, 0.3% in the bank after its tree | counts of the databases |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.73% VDD, 0.84% VSS (sign-off); top not run | `runs/signoff.rst` |
+| SLVT share | at most 32% | 1.2% at the top's placement, 0.1% in the routed edit partition, 0.2% in the routed bank | counts of the databases |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); top not run | `runs/signoff.rst` |
 | Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level | `runs/scan.rst` |
 | Testbench | every run passes, under 40 s | 12 runs pass in 5.6 s; gate-level runs of the routed edit partition pass | `make bench` |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.0% (top), 95.6% (bank), 100% (edit) | `signoff run ... --only coverage` |
-| Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 27 of 30 and 19 of 20; seg_bank and seg_edit pass | `signoff run ... --only bench,mutants` |
+| Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 29 of 30 and 20 of 20; seg_bank and seg_edit pass | `signoff run ... --only bench,mutants` |
 
 ## What is closed and what is open
 
-The design is not signed off. The edit partition has been routed, taken through the ECO stage and to GDS, and run whole through sign-off in both modes; the bank has been taken through global routing and its detailed routing has started; the top has been placed and its clock tree built in two trials (`runs/seg_top_cts.rst`), without timing repair yet. Every check that does not pass stands in `signoff/pending` with its figure or reason.
+The design is not signed off as a whole. The edit partition passes sign-off (SIGNOFF PASS, its figures in `runs/signoff.csv`). The bank has been routed with no markers, taken through the ECO stage and to GDS, and its whole sign-off run fails only hold on two scan-input endpoints. The top has been placed, given its clock tree and globally routed, and cannot be routed on its floorplan (design review R-18). Every check that does not pass stands in `signoff/pending` with its figure or reason.
 
 Closed:
 
-* The specification, the interface, the unit contract, the integration notes and the review table (DR-1 to DR-11, R-12 to R-16 from the second review, and R-17 from routing the bank).
+* The specification, the interface, the unit contract, the integration notes and the review table (DR-1 to DR-11, R-12 to R-16 from the second review, R-17 and R-18 from routing).
 * Two Murphi models (`make model`), the RTL at full size with all 25 macros, the reference model and the self-checking testbench (12 runs, both sustained rates at 99.9% or more).
-* Coverage (signoff's own check), which now runs in CI with mutants.
+* Coverage and mutants (sign-off's own checks), which run in CI.
 * Constraints for `func` and `shift` at every level, sign-off configurations and one set of port budgets per partition type.
-* The flow from synthesis to GDS as the project's own Tcl stages: floorplan, power grid, placement, scan stitching, clock tree (macro clock pins hung on the register tree, gated branches balanced, axi_clk's tree delayed to clk's latency), global and detailed routing, an ECO stage on the routed database, and GDS; partition views written from the routed database.
-* Placement timing at every level inside the target: seg_bank +91.9 ps, seg_edit +95.0 ps, seg_top -15.4 ps (with setup repair bounded at 4,000 moves; the top's later stages in this pass were built from its placement at 1,000 moves, -89.6 ps).
-* The edit partition at sign-off: setup +82.3 ps and hold +4.3 ps in both modes, power 24.8 mW, gate-level runs passing.
+* The flow from synthesis to GDS as the project's own Tcl stages: floorplan, power grid, placement, scan stitching, clock tree (macro clock pins hung on the register tree, SRAMs 60 ps early for their input hold, gated branches balanced in both directions, axi_clk's tree delayed to clk's latency by a trimmed chain), global and detailed routing, an ECO stage on the routed database, and GDS; partition views written from the routed database, one corner per session.
+* The edit partition, signed off: setup +62.6 ps, hold +6.4 ps, 24.8 mW, IR drop 0.43%.
+* The bank partition routed: global routing with no overflow, detailed routing and the ECO with no markers, GDS, and a whole sign-off run that passes DRC, LVS, routing, IR and gate-level simulation.
 * The project's own checks: copy latency (6 cycles), SLVT share, four-state simulation after reset, the floorplan and scan check, and flat timing across the hierarchy (`make flat-timing`, written but not yet run, since it needs every level routed).
 
 Open:
 
-* **Bank and top routing:** the bank's detailed routing was still running at the end of this pass and had stopped converging (3,531 markers after its seventh round, shorts and spacing spread over M2 to M5), so the bank needs more routing room than its 45.2% outline gives; and the top's clock tree misses setup by 573 ps and hold by 168 ps before repair; neither level has a GDS or a sign-off run yet, nor has flat timing or the top's IR run.
+* **Top routing (R-18):** global routing of the top left 15,189 overflowed edges after ten rounds, in the east column beside the edit partition and at the crossing of the bank channels. The clock tree added 15,567 hold buffers, nearly all on scan inputs, and setup after the tree is -91.4 ps. The top has no routed database, GDS or sign-off run, so flat timing, the top's IR and the summed IR check have not run.
 * **Top size:** 53,117 cells against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
+* **Bank hold:** 2 scan-input endpoints miss hold by up to 11.5 ps at SS (its ECO stage ended at +5.2 ps on its own parasitics); the bank's figures are not recorded until it passes.
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 1.39 to 1 against 1.2 to 1 (R-17).
-* **Edit partition:** one short at the register file's pins (the kit's view puts its supply stripes 24 nm from them), 16 pins 0.01 ns over the slew limit at FF, and IR drop of 0.84% against its share of 0.5%.
-* **Mutant survivors at the top:** four survive within the bar and still want better tests (the sequence register file's read enable stuck high, an inverted destination match in `seg_sched_context.sv` line 318, a wrong entry of the segmenter's hand-over queue in `seg_segmenter.sv` line 311, and the expansion's squash stuck high).
-* RTL freeze is not declared: the bank and the top have not been routed, so no run has yet shown that the RTL needs no further change.
+* **Mutant survivor at the top:** the sequence register file's read enable stuck high survives; every use of the data it reads is qualified by a valid bit, so it changes no port.
+* RTL freeze is not declared: the top has not been routed, so no run has yet shown that the RTL needs no further change.
 
 ## Tools
 
@@ -70,7 +70,7 @@ The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`)
 ## Test command
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs, in about 15 minutes on 15 cores (14 min 6 s from a clean clone at commit `d2f2852`, all nine steps passing, with flow runs sharing the machine):
+It runs, in about 18 minutes on 15 cores (17 min 40 s from a clean clone at commit `0e00454`, all nine steps passing, with flow runs sharing the machine):
 
 * `signoff run signoff/<level>.toml --only lock,design,bench,mutants,coverage` for each level;
 * the flow of `seg_bank` through global placement with its floorplan and scan check (`flow/scripts/check_floorplan.tcl`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
