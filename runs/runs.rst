@@ -125,7 +125,7 @@ Area is the core (die for the top) of the floorplan the run used.
      - seg_bank
      - ``eeed4f4``
      - routed, ECO, GDS, whole sign-off run
-     - +35.0 (ECO stage)
+     - +29.7 (sign-off)
      - 0
      - -11.5 ps at SS on 2 scan inputs (sign-off)
      - 0

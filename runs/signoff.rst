@@ -56,3 +56,34 @@ The bank's first whole run, on the layout of its second pass (``runs/partitions_
 DRC, LVS, routing, IR, gate-level simulation and the rest passed.
 The scan inputs had no loads when the ports were buffered at placement, so a chain's first flop hung on its port.
 The ECO stage now puts a buffer beside every such port after hold repair; the bank's ECO was run again with it (``scan_in[5]`` to ``scan_in[7]`` buffered, 0 routing markers, setup +35.0 ps).
+
+The run after the ECO's rerun (``signoff run signoff/seg_bank.toml -j 4``, flow at ``0e00454``) ended::
+
+  SIGNOFF FAIL seg_bank (not signed off): 25 passed; failed: electrical; open: slack, record
+
+Its only failure was the pending row for the port buffers, under which nothing failed any more; the row has been removed, so the same layout now stands open on hold and on the record.
+Hold from ``scan_in[0]`` to its chain's first flop misses on two endpoints::
+
+  fail hold/func/SS: -0.011536 ns (at least 0), scan_in[0] to buffer_payload[0][45]$_DFFE_PP_/SI; 2 of 8471 endpoints miss
+  fail hold/func/FF: -0.004787 ns (at least 0), scan_in[0] to buffer_payload[0][45]$_DFFE_PP_/SI; 1 of 8471 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - seg_bank
+   * - Setup slack, hold slack
+     - +29.7 ps, -11.5 ps
+   * - Power (typical, sustained workload)
+     - 38.56 mW
+   * - Die, core
+     - 20,369 um2, 19,757 um2
+   * - Cells at synthesis
+     - 13,920
+   * - Wire length
+     - 237,220 um
+   * - Timed endpoints
+     - 18,070
+
+DRC, LVS, routing, IR, gate-level simulation, mutants and coverage pass.
+The ECO stage ended at +5.2 ps of hold on its global-route parasitics, so the miss comes from the difference to sign-off's extraction on a path with no logic; a larger hold margin on the port paths, or a delay cell at each scan input, would close it.
