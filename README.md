@@ -17,7 +17,7 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed setup WNS | 941.18 ps period (placement target: WNS no worse than about -47 ps) | seg_bank +80.5 ps, seg_edit +95.0 ps, seg_top -5.1 ps (TNS -0.05 ns) | `runs/partitions_route.rst`, `runs/seg_top_route.rst` |
-| Core clock, sign-off | setup and hold met in both modes at every corner | seg_edit +62.6 ps setup, +6.4 ps hold (SIGNOFF PASS); seg_bank: hold misses by 11.5 ps at SS on 2 scan-input endpoints; top not routed | `runs/signoff.rst`, `runs/signoff.csv` |
+| Core clock, sign-off | setup and hold met in both modes at every corner | seg_edit +62.6 ps setup, +6.4 ps hold (SIGNOFF PASS); seg_bank +29.7 ps setup, hold misses by 11.5 ps at SS on 2 scan-input endpoints; top not routed | `runs/signoff.rst`, `runs/signoff.csv` |
 | Copy rate, sustained workload | at least 99% | 99.9% | `make bench`, run `workload` |
 | Ingress rate, sustained workload | at least 99% | 100.0% | `make bench`, run `workload` |
 | Both rates, 64-byte packets | at least 99% | 100.0%, 100.0% | run `cells64` |
@@ -70,7 +70,7 @@ The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`)
 ## Test command
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs, in about 18 minutes on 15 cores (17 min 40 s from a clean clone at commit `0e00454`, all nine steps passing, with flow runs sharing the machine):
+It runs, in about 15 to 18 minutes on 15 cores (15 min 23 s from a clean clone at commit `503c5f0`, all nine steps passing, with flow runs sharing the machine):
 
 * `signoff run signoff/<level>.toml --only lock,design,bench,mutants,coverage` for each level;
 * the flow of `seg_bank` through global placement with its floorplan and scan check (`flow/scripts/check_floorplan.tcl`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
