@@ -26,14 +26,14 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Copy issue to east edge | at most 7 cycles | 6 cycles | `make copy-latency`, and an RTL assertion in every run |
 | Cells, seg_bank (x4) | estimate 19,000 | 13,932 at synthesis (depth 3) | `runs/seg_bank_place.rst` |
 | Cells, seg_edit | estimate 20,000 | 3,437 at synthesis | `runs/seg_edit_place.rst` |
-| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **53,117** at synthesis, 57,820 placed | `runs/seg_top_place.rst` |
+| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **53,117** at synthesis, 57,218 placed, and 15,567 hold buffers more after its clock tree | `runs/seg_top_route.rst` |
 | Starting utilization | 53% in both partitions | seg_edit 52.0%, seg_bank **45.2%** (its port pins need a taller band to route, design review R-17) | floorplan check |
 | Die | rectangle, 1.2 to 1 | **418.1 x 301.3 um (1.39 to 1)** | `runs/seg_top_place.rst` |
 | Plain channels | at most 12 um | 11.88 um | floorplan check |
 | SLVT share | at most 32% | 1.2% at the top's placement, 0.1% in the routed edit partition, 0.2% in the routed bank | counts of the databases |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); top not run | `runs/signoff.rst` |
 | Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level | `runs/scan.rst` |
-| Testbench | every run passes, under 40 s | 12 runs pass in 5.6 s; gate-level runs of the routed edit partition pass | `make bench` |
+| Testbench | every run passes, under 40 s | 12 runs pass in 6.7 s of run time (`make bench` at `cdda808`); gate-level runs of the routed edit and bank partitions pass | `make bench` |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.0% (top), 95.6% (bank), 100% (edit) | `signoff run ... --only coverage` |
 | Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 29 of 30 and 20 of 20; seg_bank and seg_edit pass | `signoff run ... --only bench,mutants` |
 
