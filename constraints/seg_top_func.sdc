@@ -27,6 +27,10 @@ set_case_analysis 0 [get_ports test_mode]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The partitions' timing views give their input pins no transition limit, so the
+# limit of the kit's cells (320 ps) is set for every pin; without it a net into the
+# four banks' write pins was left unbuffered at a 2.4 ns transition
+set_max_transition 320 [current_design]
 
 # clk: ingress port, west edge
 set clk_outside [at_mean_arrival clk]

@@ -67,6 +67,15 @@ module seg_axi_engine (
   end
 
   assign enable = !axi_rst && core_active_axi;
+
+  // Hold both response valids low once the AXI reset is registered
+  // An answer can arrive on the edge that registers the reset; the valid register is cleared
+  // one edge later, so the port is gated as the readies are.
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign axi_bvalid = bvalid_q && !axi_rst;
+  assign axi_rvalid = rvalid_q && !axi_rst;
   assign axi_awready = write_ready && enable;
   assign axi_wready = write_ready && enable;
   assign axi_arready = read_ready && enable;
@@ -77,7 +86,7 @@ module seg_axi_engine (
   logic write_fire;
   logic read_fire;
 
-  assign idle = !req_pending && !axi_bvalid && !axi_rvalid && !write_ready && !read_ready;
+  assign idle = !req_pending && !bvalid_q && !rvalid_q && !write_ready && !read_ready;
   assign write_offered = axi_awvalid && axi_wvalid;
   assign write_fire = axi_awready && axi_awvalid && axi_wvalid;
   assign read_fire = axi_arready && axi_arvalid;
@@ -95,8 +104,8 @@ module seg_axi_engine (
       read_ready <= 1'b0;
       req_pending <= 1'b0;
       req_toggle <= 1'b0;
-      axi_bvalid <= 1'b0;
-      axi_rvalid <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
     end
     else begin
       write_ready <= idle && enable && write_offered;
@@ -111,17 +120,17 @@ module seg_axi_engine (
       end
 
       if ((core_lost || core_answer) && req_write) begin
-        axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
       end
       else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
 
       if ((core_lost || core_answer) && !req_write) begin
-        axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
       end
       else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end

@@ -138,6 +138,23 @@ module seg_regs
     req_seen <= req_toggle;
   end
 
+  // Register the acceptance before it loads the command
+  // The engine sits beside the AXI pins and the command registers beside the read select,
+  // and the clock gate of the command registers sees its clock about 200 ps before the
+  // registers do, so its enable comes from a register. The engine holds the request until
+  // it is answered and an AXI reset reaches its registers no sooner than the next axi_clk
+  // edge, so the command taken one cycle later is the one accepted.
+  logic act_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      act_q <= 1'b0;
+    end
+    else begin
+      act_q <= act;
+    end
+  end
+
   logic        cmd_valid;
   logic        cmd_write;
   logic [13:0] cmd_word;
@@ -149,9 +166,9 @@ module seg_regs
       cmd_valid <= 1'b0;
     end
     else begin
-      cmd_valid <= act;
+      cmd_valid <= act_q;
     end
-    if (act) begin
+    if (act_q) begin
       cmd_write <= req_write;
       cmd_word <= req_word;
       cmd_wdata <= req_wdata;
@@ -235,7 +252,7 @@ module seg_regs
                          || req_word == WORD_CONTROL || req_word == WORD_CREDIT_LIMIT;
 
   always_ff @(posedge clk) begin
-    if (act) begin
+    if (act_q) begin
       is_dest_enable <= decode_dest_enable;
       is_counter <= decode_counter;
       is_tbl_data <= decode_tbl_data;

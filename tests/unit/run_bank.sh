@@ -5,6 +5,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 build=build/unit_bank
+mkdir -p ${build}
 sources="rtl/seg_pkg.sv rtl/macros/fakeram_256x128.sv rtl/macros/fakeram_256x64.sv rtl/seg_sram_256x128.sv rtl/seg_sram_256x64.sv rtl/seg_bank.sv tests/unit/seg_bank_tb.sv"
 status=0
 
