@@ -252,7 +252,13 @@ proc output_net { inst } {
 
 # Follow a port net through the port buffer that placement put next to the pin
 proc port_side_net { net } {
-  set loads [$net getITerms]
+  # The net's loads only: a net between two buffers also holds its driver's pin
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
   if { [llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     set buffered [[output_iterm [[lindex $loads 0] getInst]] getNet]
     if { $buffered != "NULL" } {
