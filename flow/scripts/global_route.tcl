@@ -27,6 +27,17 @@ global_route -congestion_iterations {*}$rounds -congestion_report_file $build/co
 estimate_parasitics -global_routing
 report_slack global_route
 
+# At the top, the repairs of this stage run on placement parasitics inside one
+# incremental routing: on the global route's own parasitics, the resizer rerouted
+# each net that it changed, and in the top run with the read-bus join its
+# repair_design had not ended 30 minutes after the routing rounds. The ECO stage
+# repairs on extracted parasitics afterwards.
+set top_incremental [expr { $level == "seg_top" }]
+if { $top_incremental } {
+  estimate_parasitics -placement
+  global_route -start_incremental
+}
+
 # Repair on the routed estimate, then legalize and reroute what moved
 # At the top, slew and capacitance repair sees the scan enable and the test
 # mode too: the functional constraints hold both constant, which leaves the
@@ -57,7 +68,9 @@ repair_timing -hold -hold_margin 10 {*}$allow_setup -max_buffer_percent 20
 if { [llength $hold_cells] > 0 } {
   set_dont_use $hold_cells
 }
-global_route -start_incremental
+if { !$top_incremental } {
+  global_route -start_incremental
+}
 detailed_placement -max_displacement {500 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_repaired.rpt
 connect_supplies
