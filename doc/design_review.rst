@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
-A second review of the plan added five cases (R-12 to R-16), routing the bank and the top found two more (R-17, R-18), and a mutant in the bank's reset led to one more (R-19).
+A second review of the plan added five cases (R-12 to R-16), routing the bank and the top found two more (R-17, R-18), a mutant in the bank's reset led to one more (R-19), and a reset run after a timing change to the register unit one more (R-20).
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -110,3 +110,8 @@ A run named here is a run of the top-level testbench (``+test=NAME``) unless it 
      - medium
      - The egress data row (``eg_payload``, ``eg_header``, ``eg_crc``) is cleared in reset, like ``eg_valid``.
      - Run ``core_reset`` (reset of seven and of three cycles while bank 0 is read in every cycle); it fails on the merge without the clear.
+   * - R-20
+     - An AXI reset that starts while the core answers an access: the answer sets ``axi_rvalid`` (or ``axi_bvalid``) on the same ``axi_clk`` edge that registers the reset, and the register is cleared only one edge later, so the valid stays high in the fourth cycle of ``axi_rst_n`` low, one cycle past the interface's bound. Which cycle the answer lands in depends on the core's latency, so the run ``axi_reset`` passed until the command registers took one more cycle (top timing, the register unit's clock-gate enable).
+     - medium
+     - Both response valids are the AND of their register and the registered AXI reset, as the readies are.
+     - Run ``axi_reset`` at the RTL of ``e4976cb``; it failed with the acceptance registered and the valids not gated (``cycle 2742: AXI handshake signals high while the AXI domain is in reset``).

@@ -489,6 +489,9 @@ The engine is ``seg_axi_engine``, instantiated inside ``seg_regs``.
 
 ``axi_awready`` and ``axi_wready`` rise together for one axi_clk cycle once both ``axi_awvalid`` and ``axi_wvalid`` are high, and ``axi_arready`` for one cycle once ``axi_arvalid`` is high and no write is offered.
 Each is the AND of its own register, ``core_active`` and ``~axi_rst``.
-An access is answered two axi_clk cycles after its acceptance.
-The core acts on a request on the first clk edge after the toggle changes, and only while ``req_pending`` is high and neither ``core_rst`` nor ``axi_rst`` is high, then answers on the next clk edge.
+``axi_bvalid`` and ``axi_rvalid`` are the AND of their own register and ``~axi_rst``, so an answer that arrives on the edge that registers the AXI reset never shows at the port.
+An access is answered three axi_clk cycles after its acceptance.
+The core accepts a request on the first clk edge after the toggle changes, and only while ``req_pending`` is high and neither ``core_rst`` nor ``axi_rst`` is high; it registers that acceptance, takes the command into its own registers on the next clk edge, and answers two clk edges later.
+The acceptance is registered because the engine stands beside the AXI pins and the command registers beside the read select, and the clock gate of the command registers sees its clock about 200 ps before the registers do.
+The engine holds the request until it is answered, and an AXI reset reaches the engine's registers no sooner than the next axi_clk edge, so the command taken one cycle late is the one accepted.
 STATUS.CORE_RESET is set while ``core_rst`` is high or ``core_active`` is low, so it also reads 1 after both domains were reset together.

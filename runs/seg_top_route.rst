@@ -182,7 +182,10 @@ The congestion reports were binned by region and by the nets named in each overf
 
 With the strong drivers, placement repair buffers 574 nets with 1,208 buffers instead of 1,186 nets with 2,703, and the repeaters in the channels fall from 1,810 to 465.
 What is left is the crossing itself: the global router counts about 3.4 M6 tracks per 0.57 um tile over the partitions, against 8.9 tracks that the layer's pitch gives and about 8.6 that it counts for M7 over the same area (2,321,376 M6 resources on the die in all).
-Its source halves a layer's capacity over obstructions of the layer below when the layer's default via is wide against its pitch; a trial that cut the partitions' M5 obstruction into strips of one tile did not change the M6 resources, so the cause is not settled.
+Its source halves a layer's capacity over obstructions of the layer below when the layer's default via is wide against its pitch; a trial that cut the partitions' M5 obstruction into strips of one tile did not change the M6 resources.
+Reading OpenROAD's global router (``GlobalRouter::findTransitionLayers`` and ``adjustTransitionLayers``) settles it: a layer whose default via is wider than 0.8 of its track pitch is a transition layer, and its capacity is halved in every tile above an obstruction of the layer below.
+The kit's ``VIA67`` is 54 nm wide on M6 against a 64 nm pitch (0.84), so M6 counts half its tracks over every partition, whose M5 is obstructed; the M6 straps of the top's grid and the via stacks from the partitions' M5 straps to the top's M8 straps take the rest.
+No via can reach M5 over a partition, so the halving guards nothing there, and the detailed router has every M6 track; the global router's overflow over the partitions overstates the shortage by about a factor of two.
 Over the east banks 1,110 read-bus wires cross on M6 alone.
 
 The run itself (``make -f flow/flow.mk seg_top-gds`` in ``build/seg_top``, flow at ``447bf43``, the top's netlist from ``4720428``, before the join, on the partitions' routed views with the strong read-port drivers) gave:
