@@ -12,7 +12,13 @@ set_wire_rc -clock -layer M5
 # The bank stops improving at about 3,300 markers after its second round, in
 # its logic band (design review R-17), so ten rounds bound it to about an hour;
 # what is left is recorded and goes to sign-off. Every round writes its markers.
+# A first pass may bound any level further (DROUTE_END_ITER); its run record
+# then says so.
 set end_iteration [expr { $level == "seg_bank" ? 10 : 30 }]
+if { [info exists ::env(DROUTE_END_ITER)] } {
+  set end_iteration $::env(DROUTE_END_ITER)
+  puts "detail_route: bounded to $end_iteration rounds by DROUTE_END_ITER"
+}
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $end_iteration \
   -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/antenna.rpt

@@ -39,6 +39,23 @@ foreach corner_name {slow fast} {
 report_slack eco_start
 report_worst_slack -min -digits 1
 
+# A first pass whose detailed routing was bounded short of clean
+# (DROUTE_END_ITER) may skip the repairs with ECO_SKIP=1, since the router would
+# only work on its markers again: the final files are then the routed
+# database's own, and the run record says so.
+if { [info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) == 1 } {
+  write_db $build/final.odb
+  write_def $build/final.def
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+  file copy -force $build/route.spef $build/final.spef
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $build/eco_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+    >> $build/eco_paths.rpt
+  puts "eco: skipped by ECO_SKIP=1, final files written from the routed database"
+  exit
+}
+
 # Note every cell's place, to find what the repairs move
 set before [dict create]
 foreach inst [$block getInsts] {
