@@ -32,22 +32,37 @@ if { $level != "seg_top" && [llength $scan_inputs] > 0 } {
   puts "eco: [llength $scan_inputs] scan inputs repaired for hold against 8.2 ps"
 }
 
-# Time on the routed parasitics
-foreach corner_name {slow fast} {
-  read_spef -corner $corner_name $build/route.spef
-}
-report_slack eco_start
-report_worst_slack -min -digits 1
-
 # A first pass whose detailed routing was bounded short of clean
 # (DROUTE_END_ITER) may skip the repairs with ECO_SKIP=1, since the router would
 # only work on its markers again: the final files are then the routed
-# database's own, and the run record says so.
+# database's own, and the run record says so. Instances and nets that repair
+# named after a hierarchical name (clone_1_u_regs/...) are renamed first, since
+# a parasitics reader takes the slash for a level of hierarchy; the parasitics
+# are then extracted afresh.
 if { [info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) == 1 } {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [regexp {^(clone|split|rebuffer|wire|hold)[^/]*_[^/]*/} $name] } {
+      $inst rename [string map {/ _} $name]
+      incr renamed
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [regexp {^(clonenet|split|net)[^/]*_[^/]*/} $name] } {
+      $net rename [string map {/ _} $name]
+      incr renamed
+    }
+  }
+  puts "eco: $renamed instances and nets renamed"
   write_db $build/final.odb
   write_def $build/final.def
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
-  file copy -force $build/route.spef $build/final.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/final.spef
+  report_slack final
+  report_worst_slack -min -digits 1
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $build/eco_paths.rpt
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
@@ -55,6 +70,14 @@ if { [info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) == 1 } {
   puts "eco: skipped by ECO_SKIP=1, final files written from the routed database"
   exit
 }
+
+# Time on the routed parasitics
+foreach corner_name {slow fast} {
+  read_spef -corner $corner_name $build/route.spef
+}
+report_slack eco_start
+report_worst_slack -min -digits 1
+
 
 # Note every cell's place, to find what the repairs move
 set before [dict create]
