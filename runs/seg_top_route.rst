@@ -232,3 +232,44 @@ The run was stopped in its global-routing repair, and the top was built again fr
 
 Its global routing was still running when this record was written. After four of its ten rounds it held 2,958 overflowed edges (4,197 tracks), against 10,011 (13,602) at the same round of the run before without the join; the largest parts lie at the channel crossing and in the vertical channel beside the west banks' read pins (``rsp_data``, ``wr_data``) and south-west of ``u_edit`` (``cfg_*``).
 No figure after its tenth round is given here.
+
+Sixth run: the registered command acceptance, and a first routed top
+--------------------------------------------------------------------
+
+The RTL at ``e4976cb`` registers the register unit's acceptance of an AXI request before it enables the command registers, whose clock gate carried the worst path of the fifth run and of the join run (``core_rst`` and the request toggle over about 400 um into the gate's enable, whose clock arrives about 200 ps early), and the top's constraints set a 320 ps transition limit on every pin, which the partitions' views lack: in the join run a net from the segmenter into the four banks' ``wr_addr[6]`` pins had been left unbuffered at a 2.4 ns transition.
+The run (``make -f flow/flow.mk seg_top-gds`` in a second checkout, flow at ``5552d27`` to ``8f9982e``, 6 threads to the clock tree and 14 after it, on the partitions' routed views from the flow at ``459a1f9``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Value
+   * - Cells at synthesis
+     - 54,486
+   * - Placed setup WNS and TNS, cells, SLVT
+     - +6.2 ps, 0, 58,144, 0.5%
+   * - Setup WNS and TNS after the clock-tree stage
+     - -89.0 ps, -3.49 ns (segmenter ``c1_first`` to ``wr_valid[2]``; then the scheduler's credit array, -58.7 ps)
+   * - Hold: endpoints before repair, buffers added, worst after
+     - 6,162, 6,073, -17.3 ps
+   * - Partition clock pins against their targets
+     - ``u_bank0`` 407.8 / 427.5 ps, ``u_bank1`` 430.0, ``u_bank2`` 494.9, ``u_bank3`` 429.7, ``u_edit`` 574.9 / 556.6 ps
+   * - Global routing after 10 rounds: edges, tracks of overflow
+     - 1,341, 1,528, at the channel crossing and in the vertical channel beside the east banks' pins (x 160 to 200 um, y 80 to 200 um)
+   * - Setup WNS and TNS on the global route's parasitics, after its repairs
+     - -368.3 ps, -73.1 ns (segmenter ``c1_reserved`` to ``wr_valid[2]``); hold -66.7 ps
+   * - Detailed routing, first and second rounds
+     - 63,440 and 35,311 markers, 27 and 35 minutes
+   * - Detailed routing, bounded to two rounds (``DROUTE_END_ITER=1``)
+     - 35,311 markers left (68 minutes): 10,000 end-of-line keep-outs, 8,175 shorts, 4,477 spacing, 3,846 end-of-line spacing on M2 to M4 mostly; 15,526 of the 29,294 listed lie at x 400 to 440 um, y 120 to 160 um, inside the scheduler's cluster, and 4,139 beside it to the west
+   * - Setup and hold on the routed database (the stage's own extraction, read in the same session)
+     - -8.2 ps setup (the ingress's skid pointer), -174.9 ps hold
+   * - ECO stage
+     - skipped (``ECO_SKIP=1``); the final files are the routed database's, with two names of repair's clones renamed
+   * - Flat timing, func at SS (``make flat-timing``, every level's final netlist and parasitics read back)
+     - see below
+
+The two rounds of detailed routing were bounded so that the top reached GDS and sign-off in this pass; the first unbounded attempt left 63,440 and 35,311 markers after its first two rounds of 27 and 35 minutes, and was stopped.
+The markers do not lie where global routing overflowed (the channel crossing) but inside the scheduler's cluster in the east column, which placement packed densely below an empty north half of the column (``runs/seg_top_final.png``): its cells' pins crowd M2 to M4.
+The worst hold paths cross from ``clk`` to ``axi_clk`` (``u_regs/rsp_toggle`` to the engine's ``rsp_seen``, -174.9 ps) and start at the AXI ports: the register unit's ``clk`` registers hang near the root at about 461 ps, while ``axi_clk`` reaches the engine at about 716 ps; no ECO repaired them in this pass.
+Timing read back from the written parasitics is far worse than the stage's own figure: ``eco_start`` and flat timing both read -399.2 ps at SS on a path inside the scheduler's credit unit (``match_dest[3]`` to ``stored_count[1]``) with transitions of 200 to 330 ps at 13 to 40 fF, which the wires of the congested cluster give.

@@ -1,0 +1,100 @@
+Flat timing across the hierarchy
+================================
+
+``make flat-timing`` reads every level's final netlist and extracted parasitics (the bank's for each of ``u_bank0`` to ``u_bank3``, the edit partition's for ``u_edit``), links the top with the partitions' own netlists in place of their views, and times each mode at SS for setup and at FF for hold, with propagated clocks (``flow/scripts/flat_timing.tcl``).
+The run below is the first, on the partitions from the flow at ``459a1f9`` and the top's first routed pass (sixth run, RTL at ``e4976cb``, detailed routing bounded to two rounds with 35,311 markers left, no ECO; ``runs/seg_top_route.rst``).
+Its figures hold only for that pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+     - Worst path
+   * - func, SS, setup
+     - -399.2
+     - -151.4
+     - 2,015
+     - ``u_sched/u_credit/match_dest[3]`` to ``stored_count[1]``, inside the top
+   * - func, FF, hold
+     - -52.3
+     - -14.0
+     - 1,196
+     - ``u_sched/u_context/remaining[0][36]`` to a scan input; then the register unit's engine to its command registers (``req_write`` to ``cmd_write``, -48.4 ps, ``axi_clk`` to ``clk``) and the ``eg_credit_valid`` input
+   * - shift, SS, setup
+     - +5,301.7
+     - 0
+     - 0
+     - (the shift clock's period)
+   * - shift, FF, hold
+     - -42.3
+     - -2.6
+     - 136
+     - the ``eg_credit_valid`` input; then ``u_edit/cl_rsp_data[23]`` into the scheduler (-33.0 ps) and ``u_edit``'s header into the merge (-32.9 ps), across the partition's edge
+
+Sign-off's own run of the top (``runs/signoff.rst``), which times the partitions by their views, read the same worst setup path (-399.2 ps) and -52.3 ps of hold at FF.
+
+Clock insertion delay and skew over the registers of each level, func mode (the script's own report; shift counts only the scan registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, level
+     - Registers
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF insertion (ps)
+     - FF skew (ps)
+   * - ``clk``, top
+     - 10,644
+     - 626.7 to 938.0
+     - 311.2
+     - 383.3 to 608.0
+     - 224.7
+   * - ``clk``, ``u_bank0``
+     - 3,937
+     - 635.4 to 737.7
+     - 102.4
+     - 409.6 to 468.0
+     - 58.4
+   * - ``clk``, ``u_bank1``
+     - 3,937
+     - 638.9 to 741.2
+     - 102.4
+     - 391.2 to 449.6
+     - 58.4
+   * - ``clk``, ``u_bank2``
+     - 3,937
+     - 718.7 to 821.1
+     - 102.4
+     - 481.0 to 539.4
+     - 58.4
+   * - ``clk``, ``u_bank3``
+     - 3,937
+     - 638.6 to 741.0
+     - 102.4
+     - 391.1 to 449.5
+     - 58.4
+   * - ``clk``, ``u_edit``
+     - 1,061
+     - 688.9 to 731.1
+     - 42.2
+     - 422.4 to 456.3
+     - 33.9
+   * - ``clk``, all levels
+     - 27,453
+     - 626.7 to 938.0
+     - 311.2
+     - 383.3 to 608.0
+     - 224.7
+   * - ``axi_clk``, top
+     - 96
+     - 689.1 to 718.3
+     - 29.1
+     - 410.7 to 463.2
+     - 52.5
+
+``u_bank2`` is clocked about 80 ps later than the other banks: the top's tree reached its clock pin at 494.9 ps against a target of 427.5 ps (the clock-tree stage's own report).
+The top's own registers spread over 311 ps at SS, far more than any partition's.

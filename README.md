@@ -5,19 +5,19 @@ It takes packets on a 256-bit port from the packet processor on its west edge, c
 Each copy carries its own 64-bit header, built from the destination's template, its sequence number, the last-cell flag and a CRC-16.
 The design is built in ASAP7 for a core clock of 1.0625 GHz, in three levels: the top `seg_top`, four bank partitions `seg_bank` (`u_bank0` to `u_bank3`) and one edit partition `seg_edit` (`u_edit`), with 25 SRAM macros.
 
-<img src="runs/seg_top_place.png" width="360" alt="seg_top after placement in its fifth run: four banks in a 2 x 2 array, the edit partition in the north-east corner, the scheduler, register unit, merge and allocator in the east column and the ingress logic in the west strip">
+<img src="runs/seg_top_final.png" width="360" alt="seg_top routed in its sixth run (first pass, two rounds of detailed routing): four banks in a 2 x 2 array, the edit partition in the north-east corner, the scheduler, register unit, merge and allocator in the east column, the ingress logic in the west strip, filler in blue">
 
 The documents in `doc/` are the design specification, the interface (every port and register, and the outcome wherever requests meet), the unit contract, the integration notes, and the design review with the test or run that covers each finding.
 
 ## Targets and results
 
-Partition layout figures are from the flow at `459a1f9` (both partitions rebuilt with the bank's strong read-port drivers and the ECO stage's hold and slew margins; their RTL has not changed since `eeed4f4`), top layout figures from the fifth top run (its netlist from the RTL at `4720428`, flow at `447bf43`), and bench figures from `8f7e5d4`, unless the row names another run; the run records are in `runs/` (`runs/runs.rst` has the table of runs, `runs/signoff.rst` the sign-off runs).
+Partition layout figures are from the flow at `459a1f9` (both partitions rebuilt with the bank's strong read-port drivers and the ECO stage's hold and slew margins; their RTL has not changed since `eeed4f4`), top layout figures from the sixth top run (its netlist from the RTL at `e4976cb`, flow at `5552d27` to `8f9982e`, a first pass with detailed routing bounded to two rounds and no ECO), and bench figures from `e4976cb`, unless the row names another run; the run records are in `runs/` (`runs/runs.rst` has the table of runs, `runs/signoff.rst` the sign-off runs).
 Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty and ideal clocks, so it is not a sign-off figure; sign-off figures say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup WNS | 941.18 ps period (placement target: WNS no worse than about -47 ps) | seg_bank +87.6 ps, seg_edit +93.7 ps, seg_top -41.3 ps (TNS -0.05 ns); seg_top with the read-bus join (RTL at `8f7e5d4`) **-75.0 ps** (TNS -0.11 ns), on a segmenter path with two long wires | `runs/partitions_route.rst`, `runs/seg_top_route.rst` |
-| Core clock, sign-off | setup and hold met in both modes at every corner | seg_edit +64.2 ps setup, +6.7 ps hold (SIGNOFF PASS); seg_bank +37.2 ps setup, +4.9 ps hold (SIGNOFF PASS); both on the flow at `459a1f9`; top not routed | `runs/signoff.rst`, `runs/signoff.csv` |
+| Core clock, placed setup WNS | 941.18 ps period (placement target: WNS no worse than about -47 ps) | seg_bank +87.6 ps, seg_edit +93.7 ps, seg_top +6.2 ps (sixth run, RTL at `e4976cb`) | `runs/partitions_route.rst`, `runs/seg_top_route.rst` |
+| Core clock, sign-off | setup and hold met in both modes at every corner | seg_edit +64.2 ps setup, +6.7 ps hold (SIGNOFF PASS); seg_bank +37.2 ps setup, +4.9 ps hold (SIGNOFF PASS); both on the flow at `459a1f9`; seg_top first pass **-399.2 ps setup** at SS (1,521 endpoints, in the scheduler's credit unit), **-52.3 ps hold** at FF (1,155 endpoints), 3,415 pins over the slew limit, not signed off | `runs/signoff.rst`, `runs/signoff.csv` |
 | Copy rate, sustained workload | at least 99% | 99.9% | `make bench`, run `workload` |
 | Ingress rate, sustained workload | at least 99% | 100.0% | `make bench`, run `workload` |
 | Both rates, 64-byte packets | at least 99% | 100.0%, 100.0% | run `cells64` |
@@ -26,20 +26,20 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Copy issue to east edge | at most 7 cycles | 6 cycles | `make copy-latency`, and an RTL assertion in every run |
 | Cells, seg_bank (x4) | estimate 19,000 | 13,932 at synthesis (depth 3) | `runs/seg_bank_place.rst` |
 | Cells, seg_edit | estimate 20,000 | 3,437 at synthesis | `runs/seg_edit_place.rst` |
-| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **54,415** at synthesis (RTL at `8f7e5d4`, with the 551 gates of the read-bus join); the fifth run's netlist (53,864) gave 56,259 placed and 5,965 hold buffers more after its clock tree | `runs/seg_top_route.rst` |
+| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **54,486** at synthesis (RTL at `e4976cb`, with the 551 gates of the read-bus join); 58,144 placed, and 6,073 hold buffers more after its clock tree; sign-off counts 49,759 without buffers and ties | `runs/seg_top_route.rst` |
 | Starting utilization | 53% in both partitions | seg_edit 52.0%, seg_bank **45.2%** (its port pins need a taller band to route, design review R-17) | floorplan check |
-| Die | rectangle, 1.2 to 1 | **464.5 x 301.3 um (1.54 to 1)** in the fifth top run, not yet routed | `runs/seg_top_route.rst` |
+| Die | rectangle, 1.2 to 1 | **464.5 x 301.3 um (1.54 to 1)**, routed in a first pass with 35,311 routing markers left | `runs/seg_top_route.rst` |
 | Plain channels | at most 12 um | 11.88 um | floorplan check |
-| SLVT share | at most 32% | 0.7% at the top's placement (fifth run), 0.1% in the routed edit partition, 0.2% in the routed bank | counts of the databases |
+| SLVT share | at most 32% | 0.5% at the top's placement (sixth run), 0.1% in the routed edit partition, 0.2% in the routed bank | counts of the databases |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); top not run | `runs/signoff.rst` |
 | Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level | `runs/scan.rst` |
-| Testbench | every run passes, under 40 s | 12 runs pass in 5.3 s of run time (`make bench` at `8f7e5d4`); gate-level runs of the routed edit and bank partitions pass | `make bench` |
+| Testbench | every run passes, under 40 s | 12 runs pass in 6.9 s of run time (`make bench` at `e4976cb`); gate-level runs of the routed edit and bank partitions pass | `make bench` |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.0% (top), 95.6% (bank), 100% (edit) | `signoff run ... --only coverage` |
 | Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 29 of 30 and 20 of 20; seg_bank 29 of 30 and 18 of 20 (testbench at `f4b8c5c`); seg_edit 29 of 30 and 19 of 20 (testbench at `662f2de`) | `signoff run ... --only bench,mutants` |
 
 ## What is closed and what is open
 
-The design is not signed off as a whole. Both partitions pass sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`). The top has been placed, given its clock tree and globally routed on a new floorplan; global routing still overflows, and detailed routing has not been run (design review R-18). Every check that does not pass stands in `signoff/pending` with its figure or reason.
+The design is not signed off as a whole. Both partitions pass sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`). The top has reached GDS in a first pass (sixth run): detailed routing bounded to two rounds left 35,311 markers, no ECO was run, and its whole sign-off run fails on routing, timing and electrical checks (`runs/signoff.rst`, design review R-18). Every check that does not pass stands in `signoff/pending` with its figure or reason.
 
 Closed:
 
@@ -51,16 +51,16 @@ Closed:
 * The edit partition, signed off again on the flow at `459a1f9`: setup +64.2 ps, hold +6.7 ps, 24.8 mW.
 * The bank partition, signed off again on the flow at `459a1f9`, with BUFx12f drivers on its read port: setup +37.2 ps, hold +4.9 ps, 38.7 mW.
 * The egress data row is cleared in reset (R-19), so a core reset of three cycles during bank reads leaves it zero with `eg_valid` low.
-* The project's own checks: copy latency (6 cycles), SLVT share, four-state simulation after reset, the floorplan and scan check, and flat timing across the hierarchy (`make flat-timing`, written but not yet run, since it needs every level routed).
+* The project's own checks: copy latency (6 cycles), SLVT share, four-state simulation after reset, the floorplan and scan check, and flat timing across the hierarchy (`make flat-timing`, run on the top's first routed pass, `runs/flat_timing.rst`).
 
 Open:
 
-* **Top routing (R-18):** the fifth top run (edit partition flush with the east edge, a 40 um west strip, no placement region, BUFx12f drivers on the bank's read port, hold repair that keeps setup slack) left 2,397 overflowed edges after ten rounds of global routing, against 13,036 in the fourth, nearly all on M6 over the east banks, where the two west banks' read buses cross. The RTL at `8f7e5d4` joins those two buses where the channels cross, so that one bus crosses; in a trial without a clock tree that cut the overflow after four rounds from 10,013 edges to 2,981, now at the channel crossing. No layout of the top with the join has reached global routing after a clock tree, and the top has no routed database, GDS or sign-off run, so flat timing, the top's IR and the summed IR check have not run. The global router counts about 3.4 M6 tracks per tile over the partitions against the 8.9 of the layer's pitch; why is not settled (`runs/seg_top_route.rst`).
-* **Top timing after the tree:** setup -445.4 ps after the clock-tree stage of the fifth run (TNS -1.99 ns, 64 endpoints after repair); the worst path runs from the core reset register at the north end of the west strip over about 400 um to the enable of a clock gate in the register unit, whose clock arrives 230 ps before the launch clock. A local copy of the reset beside those gates is not made yet. Hold is met after the tree (+2.2 ps, 5,965 buffers). Built again with the read-bus join (RTL at `8f7e5d4`), the top placed at -75.0 ps and reached -369.4 ps after the tree on the same reset path, with 4,675 hold buffers and -12.6 ps of hold left; after four rounds its global routing held 2,958 overflowed edges, against 10,011 at the same round without the join, and it had not finished when this was written.
-* **Top size:** 54,415 cells at synthesis against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
+* **Top routing (R-18):** the sixth run (RTL at `e4976cb`) left 1,341 overflowed edges (1,528 tracks) after ten rounds of global routing, at the channel crossing and in the vertical channel beside the east banks' pins; the global router counts M6 at half its tracks over the partitions, since OpenROAD's global router halves a transition layer above obstructions of the layer below (`runs/seg_top_route.rst`). Detailed routing left 63,440 markers after its first round and 35,311 after its second (about half an hour each), and was bounded there for this pass (`DROUTE_END_ITER=1`); more than half of the markers lie inside the scheduler's cluster in the east column, which placement packed densely below the column's empty north half, and not at the channels. The ECO stage was skipped (`ECO_SKIP=1`). Still to do: spread the east column's cluster, route the top clean, run its ECO, and repeat sign-off.
+* **Top timing, routed first pass:** sign-off reads -399.2 ps of setup at SS (1,521 endpoints, worst in the scheduler's credit unit, with 200 to 330 ps transitions on short nets of the congested cluster), -222.3 ps at the egress outputs, -52.3 ps of hold at FF (1,155 endpoints, mostly scan inputs, and the `clk` to `axi_clk` crossing in the register unit, where the `clk` registers hang near the root), and 3,415 pins over the 320 ps slew limit (worst 4.5 ns in the merge). The flow's own figure in the routing stage (-8.2 ps) came from parasitics extracted in the same session; read back from the written parasitics, the flow and flat timing give -399.2 ps too. The reset path into the register unit's clock gate (-369.4 ps in the join run) is gone with the registered acceptance. Flat timing across the hierarchy (`make flat-timing`) has run on this pass: func at SS -399.2 ps, func at FF -52.3 ps of hold (`runs/flat_timing.rst`).
+* **Top size:** 54,486 cells at synthesis against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 464.5 x 301.3 um (1.54 to 1) in the fifth top run against 1.2 to 1 (R-17, R-18).
 * **Mutant survivors:** at the top, the sequence register file's read enable stuck high survives; every use of the data it reads is qualified by a valid bit, so it changes no port. In the bank, three mutants of the read-hazard flag (`address_hit` and `rd_hazard`) survive the top-level testbench, since the top never reads a cell that still waits in a write buffer; the bank's unit bench (`make units`) fails all three. In the edit partition, inverting bit 7 of the copy-list address after initialization moves every lookup and table access to the same other row, and a table-B write that also raises table A's write decode finds table A's enable low, since a copy-list access never meets a lookup; neither can change a port.
-* RTL freeze is not declared: the top has not been routed, so no run has yet shown that the RTL needs no further change.
+* RTL freeze is not declared: the top's first pass is routed with 35,311 markers and misses timing by 399 ps, so no clean run has yet shown that the RTL needs no further change.
 
 ## Tools
 
