@@ -181,6 +181,16 @@ Area is the core (die for the top) of the floorplan the run used.
      - 2,397
      - not run
      - die 464.5 x 301.3
+   * - ``seg_top_route.rst``, sixth run (first pass)
+     - seg_top
+     - ``e4976cb``
+     - clock tree, global routing, detailed routing bounded to two rounds, no ECO, GDS, whole sign-off run (flow ``5552d27`` to ``8f9982e``)
+     - -399.2 (sign-off, SS)
+     - -112.1 (sign-off, SS)
+     - -52.3 ps (sign-off, FF)
+     - 1,341
+     - 35,311
+     - die 464.5 x 301.3
    * - ``signoff.rst``, both partitions rebuilt, recorded
      - seg_edit
      - ``eeed4f4``

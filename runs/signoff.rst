@@ -2,7 +2,7 @@ Sign-off runs
 =============
 
 Whole runs of the sign-off command (``signoff run signoff/LEVEL.toml``), both modes, on the routed database after the ECO stage.
-The edit and bank partitions pass, and their recorded runs are described below. The top has not been signed off.
+The edit and bank partitions pass, and their recorded runs are described below. The top has not been signed off; its first whole run, on a first routed pass without an ECO stage, is described at the end.
 
 Edit partition
 --------------
@@ -148,3 +148,44 @@ Each step was judged by a whole sign-off run:
    * - Bank, third rebuild, ``--record``
      - ``459a1f9``, slew and capacitance repaired with 20% of margin
      - ``SIGNOFF PASS seg_bank``: setup +37.2 ps, hold +4.9 ps, 38.70 mW, 236,720 um of wire; these figures are the ones in ``runs/signoff.csv``
+
+Top, first routed pass
+----------------------
+
+``signoff run signoff/seg_top.toml -j 10 --out build/signoff/seg_top`` on the sixth top run (RTL at ``e4976cb``, flow at ``5552d27`` to ``8f9982e``, detailed routing bounded to two rounds with 35,311 markers left, ECO stage skipped; ``runs/seg_top_route.rst``), with the partitions' routed views from the flow at ``459a1f9``.
+The run's configuration and pending rows were those of ``5a88465``, written before the top was routed, so every check under which nothing failed any more failed on its stale pending row; those rows are removed, and the AXI fields that the interface leaves unused are now listed under ``[[allow]]``.
+The tool's own lines for the checks that had ended when this was written (about 18 minutes in; routing, DRC, LVS, IR and the rest of timing were still running):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  antenna      0 of 1 items passed, 45 s
+            fail pending/*: nothing fails under the pending row seg_top:antenna: remove the row
+    OPEN  size         1 of 2 items passed, 71 s
+            fail cells: 49759 cells (at most 42000), buffers and ties aside; 28000 planned
+    FAIL  placement    4 of 5 items passed, 78 s            (stale pending row only)
+    PASS  design       14 of 14 items passed, 97 s
+    PASS  bench        16 of 16 items passed, 122 s
+    OPEN  structure    4 of 6 items passed, 137 s
+            fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": axi_bresp[0], axi_rresp[0]
+            fail unread_input: 10 unread inputs not listed under [[allow]] what = "unread_input": axi_araddr[0], axi_araddr[1], axi_arprot[0], axi_arprot[1], axi_arprot[2] and 5 more
+    FAIL  crossings    2 of 3 items passed, 174 s           (stale pending row only)
+    PASS  coverage     3 of 3 items passed, 180 s
+    FAIL  grid         7 of 8 items passed, 468 s           (stale pending row only)
+    FAIL  parasitics   3 of 4 items passed, 474 s           (stale pending row only)
+    FAIL  equiv        6 of 7 items passed, 497 s           (stale pending row only)
+    OPEN  electrical   1 of 13 items passed, 499 s
+            fail slew/func/SS: 3415 pins over; worst u_merge/_3131_/A 4.531 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst u_merge/eg_payload[495]$_SDFF_PP0_/QN 47.51 fF (at most 46.08)
+    OPEN  slack        24 of 36 items passed, 502 s
+            fail setup/func/SS: -0.39923 ns (at least 0), u_sched/u_credit/match_dest[3]$_SDFF_PP0_/QN to u_sched/u_credit/stored_count[1]$_DFF_P_/D; 1521 of 24405 endpoints miss, by 112.1 ns in all
+            fail output_setup/func/SS: -0.22233 ns (at least 0), u_merge/eg_payload[81]$_SDFF_PP0_/QN to eg_payload[81]; 475 of 698 endpoints miss, by 36.56 ns in all
+            fail hold/func/FF: -0.052338 ns (at least 0), u_sched/u_context/remaining[0][36]$_DFFE_PP_/QN to u_sched/u_context/wait_on[1][43]$_SDFF_PP0_/SI; 1155 of 24405 endpoints miss, by 12.98 ns in all
+    FAIL  corners      11 of 12 items passed, 504 s         (stale pending row only)
+    FAIL  gatesim      24 of 25 items passed, 724 s         (stale pending row only)
+    FAIL  power        4 of 5 items passed, 978 s           (stale pending row only)
+    FAIL  macros       15 of 16 items passed, 1040 s        (stale pending row only)
+    PASS  mutants      2 of 2 items passed, 1070 s
+
+The electrical and slack lines list the func-mode corners; shift mode repeats the same slew and hold misses.
+The gate-level simulation of the routed top's netlist passed, and so did equivalence with scan held off.

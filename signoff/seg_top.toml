@@ -55,6 +55,17 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# AXI4-Lite fields that the interface leaves unused (Hypostyle-SEG interface, ports)
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]", "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]"]
+reason = "every register is a 32-bit word, so address bits 1:0 select nothing, and the protection type is ignored, as the interface states"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the port answers OKAY (0) or SLVERR (2) only, as the interface states, so bit 0 of each response is always 0"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
