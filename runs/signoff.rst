@@ -154,7 +154,7 @@ Top, first routed pass
 
 ``signoff run signoff/seg_top.toml -j 10 --out build/signoff/seg_top`` on the sixth top run (RTL at ``e4976cb``, flow at ``5552d27`` to ``8f9982e``, detailed routing bounded to two rounds with 35,311 markers left, ECO stage skipped; ``runs/seg_top_route.rst``), with the partitions' routed views from the flow at ``459a1f9``.
 The run's configuration and pending rows were those of ``5a88465``, written before the top was routed, so every check under which nothing failed any more failed on its stale pending row; those rows are removed, and the AXI fields that the interface leaves unused are now listed under ``[[allow]]``.
-The tool's own lines for the checks that had ended when this was written (about 18 minutes in; routing, DRC, LVS, IR and the rest of timing were still running):
+The tool's own lines for the checks that had ended when this was written (about 37 minutes in; routing, DRC and the record were still running):
 
 ::
 
@@ -186,6 +186,17 @@ The tool's own lines for the checks that had ended when this was written (about 
     FAIL  power        4 of 5 items passed, 978 s           (stale pending row only)
     FAIL  macros       15 of 16 items passed, 1040 s        (stale pending row only)
     PASS  mutants      2 of 2 items passed, 1070 s
+    FAIL  exceptions   3 of 4 items passed, 1559 s          (stale pending row only)
+    FAIL  constrained  19 of 20 items passed, 1561 s        (stale pending row only)
+    OPEN  clocks       11 of 16 items passed, 1561 s
+            fail port_skew/func/SS/clk: 0.12246 ns (at most 0.047059), u_alloc/free_map[182]$_SDFFE_PP1P_/CLK at 0.872, mean 0.7495; 4 of 932 port registers over
+            fail slew/func/TT: 116.8 ps (at most 60), u_sched/u_context/rd_valid[0]$_SDFF_PP0_/CLK; 1 of 10739 pins over
+    FAIL  sdc          21 of 22 items passed, 1571 s        (stale pending row only)
+    OPEN  ir           0 of 2 items passed, 2129 s
+            fail drop/VSS: 6.5984 % (at most 2.5), 46.2 mV at u_bank2 (111.444, 72.904)
+            fail drop/VDD: 7.0211 % (at most 2.5), 49.1 mV at u_bank2 (111.636, 72.9)
+    OPEN  lvs          6 of 7 items passed, 2196 s
+            fail shorts: 901 shorts: VDD to VSS to _00_ to axi_awaddr[14], axi_awaddr[4] to axi_wdata[0], axi_wdata[11] to u_regs/net3725, in_data[52] to in_tag[8], merge_crc[100] to merge_crc[4] to u_merge/_1793_ and 896 more
 
 The electrical and slack lines list the func-mode corners; shift mode repeats the same slew and hold misses.
 The gate-level simulation of the routed top's netlist passed, and so did equivalence with scan held off.

@@ -31,7 +31,7 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Die | rectangle, 1.2 to 1 | **464.5 x 301.3 um (1.54 to 1)**, routed in a first pass with 35,311 routing markers left | `runs/seg_top_route.rst` |
 | Plain channels | at most 12 um | 11.88 um | floorplan check |
 | SLVT share | at most 32% | 0.5% at the top's placement (sixth run), 0.1% in the routed edit partition, 0.2% in the routed bank | counts of the databases |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); top not run | `runs/signoff.rst` |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); seg_top first pass **7.02% VDD, 6.60% VSS** (sign-off), worst inside `u_bank2`'s outline | `runs/signoff.rst` |
 | Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level | `runs/scan.rst` |
 | Testbench | every run passes, under 40 s | 12 runs pass in 6.9 s of run time (`make bench` at `e4976cb`); gate-level runs of the routed edit and bank partitions pass | `make bench` |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.0% (top), 95.6% (bank), 100% (edit) | `signoff run ... --only coverage` |
