@@ -71,7 +71,7 @@ The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`)
 ## Test command
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs, in about 15 to 18 minutes on 15 cores (14 min 42 s from a clean clone at commit `459a1f9`, all nine steps passing, with flow runs sharing the machine):
+It runs, in about 15 to 18 minutes on 15 cores (14 min 42 s from a clean clone at commit `459a1f9`, and about 18 minutes at `dc5e588`, all nine steps passing each time, with flow or sign-off runs sharing the machine):
 
 * `signoff run signoff/<level>.toml --only lock,design,bench,mutants,coverage` for each level;
 * the flow of `seg_bank` through global placement with its floorplan and scan check (`flow/scripts/check_floorplan.tcl`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
