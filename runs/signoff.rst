@@ -154,7 +154,7 @@ Top, first routed pass
 
 ``signoff run signoff/seg_top.toml -j 10 --out build/signoff/seg_top`` on the sixth top run (RTL at ``e4976cb``, flow at ``5552d27`` to ``8f9982e``, detailed routing bounded to two rounds with 35,311 markers left, ECO stage skipped; ``runs/seg_top_route.rst``), with the partitions' routed views from the flow at ``459a1f9``.
 The run's configuration and pending rows were those of ``5a88465``, written before the top was routed, so every check under which nothing failed any more failed on its stale pending row; those rows are removed, and the AXI fields that the interface leaves unused are now listed under ``[[allow]]``.
-The tool's own lines for the checks that had ended when this was written (about 37 minutes in; routing, DRC and the record were still running):
+The tool's own lines for the checks that had ended when this was written (about 44 minutes in; DRC, and with it the verdict, had not ended, and is not recorded here):
 
 ::
 
@@ -197,6 +197,11 @@ The tool's own lines for the checks that had ended when this was written (about 
             fail drop/VDD: 7.0211 % (at most 2.5), 49.1 mV at u_bank2 (111.636, 72.9)
     OPEN  lvs          6 of 7 items passed, 2196 s
             fail shorts: 901 shorts: VDD to VSS to _00_ to axi_awaddr[14], axi_awaddr[4] to axi_wdata[0], axi_wdata[11] to u_regs/net3725, in_data[52] to in_tag[8], merge_crc[100] to merge_crc[4] to u_merge/_1793_ and 896 more
+    OPEN  routing      4 of 40 items passed, 2600 s
+            fail rules/Cut_Short/V2: 261 in .../routing/violations.txt: cell_data[14] and cell_data[45] at 18.873 182.331 um, ...
+            fail rules/Lef58CutSpacingTable/V3: 969 in .../routing/violations.txt: VDD and net2102 at 190.534 129.849 um, ...
+            fail rules/Lef58EolKeepOut/M2: 5786 in .../routing/violations.txt: _00_ and merge_data[1609] at 357.966 142.632 um, ...
+            (36 rule and layer items fail in all; the lines are cut here)
 
 The electrical and slack lines list the func-mode corners; shift mode repeats the same slew and hold misses.
 The gate-level simulation of the routed top's netlist passed, and so did equivalence with scan held off.
