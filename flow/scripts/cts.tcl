@@ -353,6 +353,87 @@ for { set round 0 } { $round < 3 } { incr round } {
   estimate_parasitics -placement
 }
 
+# Hang a macro's clock buffer again where its pin missed the target
+# The first choice estimates the branch at 0.4 ps per um of wire; in the sixth
+# top run u_bank2's buffer hung on a repair buffer of the clock net 67 ps late
+# (494.9 ps against 427.5). A pin more than 15 ps from its target moves to the
+# tap whose latency, plus the branch as measured now (its buffer, and its wire
+# at the delay per um that this branch showed), comes nearest the target. Up to
+# two rounds, measured again after each; a move must gain at least 5 ps. The
+# partitions, signed off on the first choice, keep it.
+set macro_rounds [expr { $level == "seg_top" ? 2 : 0 }]
+for { set round 0 } { $round < $macro_rounds } { incr round } {
+  set taps {}
+  foreach candidate [tree_buffers $root_net_name] {
+    set latency [slow_latency [$candidate getName]/Y]
+    if { $latency != "" } {
+      lappend taps [list $candidate $latency {*}[box_center [$candidate getBBox]]]
+    }
+  }
+  set moved 0
+  foreach entry $hung {
+    lassign $entry pin_name target buffer
+    set latency [slow_latency $pin_name]
+    if { $latency == "" } {
+      continue
+    }
+    set error [expr { $latency - $target }]
+    if { abs($error) <= 15.0 } {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    set feed_latency ""
+    set feed_box ""
+    foreach iterm [$feed getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set feed_latency [slow_latency [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set feed_box [[$iterm getInst] getBBox]
+      }
+    }
+    if { $feed_latency == "" } {
+      continue
+    }
+    lassign [box_center [$buffer getBBox]] x y
+    lassign [box_center $feed_box] fx fy
+    set old_distance [microns [expr { abs($fx - $x) + abs($fy - $y) }]]
+    set branch [expr { $latency - $feed_latency }]
+    set per_um [expr { $old_distance > 10.0 ? max(0.1, ($branch - $buffer_delay) / $old_distance) : $wire_delay }]
+    set best ""
+    set best_cost 0
+    set best_estimate 0
+    foreach tap $taps {
+      lassign $tap candidate tap_latency cx cy
+      set distance [microns [expr { abs($cx - $x) + abs($cy - $y) }]]
+      set estimate [expr { $tap_latency + $buffer_delay + $per_um * $distance }]
+      set cost [expr { abs($estimate - $target) + 0.1 * $distance }]
+      if { $best == "" || $cost < $best_cost } {
+        set best $candidate
+        set best_cost $cost
+        set best_estimate $estimate
+      }
+    }
+    if { $best == "" } {
+      continue
+    }
+    set new_feed [[$best findITerm Y] getNet]
+    set new_error [expr { $best_estimate - $target }]
+    if { $new_feed == $feed || abs($new_error) >= abs($error) - 5.0 } {
+      continue
+    }
+    $input disconnect
+    $input connect $new_feed
+    incr moved
+    puts [format "cts: %s %+.1f ps from its target, hung on %s (expected %+.1f ps)" \
+      $pin_name $error [$best getName] $new_error]
+  }
+  puts "cts: round $round of macro clock balancing moved $moved buffers"
+  if { $moved == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 
 # Port budgets now count from the tree's mean arrival, so read the constraints again
 set ::clock_tree_built 1

@@ -76,6 +76,16 @@ set timing_driven [expr { $level == "seg_top" ? {} : {-timing_driven} }]
 if { $level == "seg_bank" } {
   set density 0.50
   lappend timing_driven -routability_driven
+} elseif { $level == "seg_top" } {
+  # The sixth top run placed at 0.65: the scheduler's credit array packed to
+  # 15 to 17 signal pins per um2 in the east column (OR4 and AO trees of its
+  # two 256-way reads), and two rounds of detailed routing left 35,311 markers,
+  # over a thousand in every 10 um bin above 15 pins per um2 and under 25 where
+  # the bins held fewer than 12. At 0.45 the same netlist placed with no bin
+  # over 11.7 pins per um2, filling the column's empty north half, for 10.6%
+  # more wire (trials on the sixth run's grid, global and detailed placement
+  # only).
+  set density 0.45
 } else {
   set density [expr { $target_utilization + 0.12 }]
 }
