@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
-A second review of the plan added five cases (R-12 to R-16), routing the bank and the top found two more (R-17, R-18), a mutant in the bank's reset led to one more (R-19), and a reset run after a timing change to the register unit one more (R-20).
+A second review of the plan added five cases (R-12 to R-16), routing the bank and the top found two more (R-17, R-18), a mutant in the bank's reset led to one more (R-19), a reset run after a timing change to the register unit one more (R-20), and the top's static IR analysis one more (R-21).
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 A run named here is a run of the top-level testbench (``+test=NAME``) unless it says otherwise.
 
@@ -115,3 +115,8 @@ A run named here is a run of the top-level testbench (``+test=NAME``) unless it 
      - medium
      - Both response valids are the AND of their register and the registered AXI reset, as the readies are.
      - Run ``axi_reset`` at the RTL of ``e4976cb``; it failed with the acceptance registered and the valids not gated (``cycle 2742: AXI handshake signals high while the AXI domain is in reset``).
+   * - R-21
+     - The top's static IR drop, as sign-off's ir check reads it, is 7.02% on VDD and 6.60% on VSS at the banks (first routed top pass, against 2.5%). The solver that the check uses (OpenROAD's static IR analysis) ties a hardened block to the midpoint of each of its pin rectangles and feeds its whole current there; the banks' supply pins are 0.12 um M5 straps over the partition's full height, and the top's via stacks land on them every 25 um, so the current crosses up to 14 um of strap (45.7 of the 49.1 mV at ``u_bank2``, from a dump of the solver's network). A block draws its current along its straps, so this figure overstates the drop; a row of stacks on the midpoint line alone read 5.6 mV.
+     - medium
+     - The top's drop is measured by the project's own check (``make ir-top``), which cuts each block's pin rectangles in memory at the stack landings, so each piece's current enters at its own midpoint, at most 12.5 um from a stack (pessimistic against a spread load). On the sixth run it reads 2.15% on VDD and 2.69% on VSS (north banks, with five rows of VSS stacks against six of VDD), still over 2.5%; a denser M8 over the partitions, or stack rows at both nets' strap ends, is the fix still to be made.
+     - ``make ir-top`` and ``make ir-top-bad-input`` (the top's stacks over ``u_bank2`` deleted in memory, which the check must fail); ``make ir-total`` adds each partition's own drop to the top's.

@@ -3,7 +3,7 @@
 CHECKS_THREADS ?= 2
 CHECKS_OUT := build/checks
 
-.PHONY: xcheck slvt-share ir-total copy-latency
+.PHONY: xcheck slvt-share ir-total ir-top ir-top-bad-input copy-latency
 
 # Four-state simulation of the top: no unknown control output after reset
 xcheck:
@@ -19,6 +19,24 @@ slvt-share:
 ir-total:
 	@mkdir -p $(CHECKS_OUT)
 	set -o pipefail; python3 scripts/ir_total.py 2>&1 | tee $(CHECKS_OUT)/ir_total.log
+
+# Static IR drop of the top, each hardened block's current fed along its supply pins
+ir-top:
+	@mkdir -p $(CHECKS_OUT)
+	set -o pipefail; IR_OUT=$(CHECKS_OUT) openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/ir_top.tcl 2>&1 \
+	  | tee $(CHECKS_OUT)/ir_top.log
+
+# The same check, seen to fail with the top's via stacks over u_bank2 deleted in memory
+ir-top-bad-input:
+	@mkdir -p $(CHECKS_OUT)/ir_top_bad_input
+	IR_BAD_INPUT=stacks:u_bank2 IR_OUT=$(CHECKS_OUT)/ir_top_bad_input \
+	  openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/ir_top.tcl \
+	  > $(CHECKS_OUT)/ir_top_bad_input.log 2>&1; status=$$?; cat $(CHECKS_OUT)/ir_top_bad_input.log; \
+	if [ $$status -ne 0 ] && grep -q '^ir-top: FAIL' $(CHECKS_OUT)/ir_top_bad_input.log; then \
+	  echo "ir-top-bad-input: caught: $$(grep -m 1 '^ir-top: FAIL' $(CHECKS_OUT)/ir_top_bad_input.log)"; \
+	else \
+	  echo "ir-top-bad-input: FAIL  the check did not fail without the stacks over u_bank2 (exit $$status)"; exit 1; \
+	fi
 
 # Copy issue to east edge, in cycles
 copy-latency:

@@ -58,19 +58,49 @@ def drops(path, run):
     return result
 
 
+def top_drops(path):
+    """Drop per supply net in percent, from the log of the project's own top-level check (make ir-top)."""
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error} (run make ir-top first)")
+    result = {}
+    for line in text.splitlines():
+        match = re.match(r"ir-top: (\w+) (PASS|FAIL)  worst ([0-9.]+) mV, ([0-9.]+) % of ", line)
+        if match:
+            if match.group(1) in result:
+                raise CannotRun(f"{path}: two results for {match.group(1)}")
+            result[match.group(1)] = float(match.group(4))
+    if not result:
+        raise CannotRun(f"{path}: no per-net result of the top's own check")
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(prog="ir_total.py")
     parser.add_argument("--reports", default="build/signoff", help="folder of the sign-off runs")
+    # Sign-off's ir check feeds a hardened block's current at the midpoints of
+    # its pin rectangles, which puts the banks' whole current through up to
+    # 14 um of a 0.12 um M5 strap (design review R-21); the top's drop is
+    # therefore taken from the project's own check, which feeds each block
+    # along its pins. --top-from signoff takes sign-off's figure instead.
+    parser.add_argument("--top-from", choices=("ir-top", "signoff"), default="ir-top")
+    parser.add_argument("--top-log", default="build/checks/ir_top.log", help="log of make ir-top")
     args = parser.parse_args()
     root = Path(args.reports)
 
     # Read each level's newest ir figures
     levels = {}
     for level in (TOP, *PARTITIONS):
-        path, run = latest_report(root, level)
-        levels[level] = drops(path, run)
+        if level == TOP and args.top_from == "ir-top":
+            levels[level] = top_drops(Path(args.top_log))
+            source = f"the project's own check, {args.top_log}"
+        else:
+            path, run = latest_report(root, level)
+            levels[level] = drops(path, run)
+            source = f"verdict {run.get('verdict')}, {path}"
         nets = ", ".join(f"{net} {value:.3f} %" for net, value in sorted(levels[level].items()))
-        print(f"ir-total: {level}: {nets} (verdict {run.get('verdict')}, {path})")
+        print(f"ir-total: {level}: {nets} ({source})")
 
     # Add the top's drop to each partition's, rail by rail
     failed = False
