@@ -98,3 +98,90 @@ Clock insertion delay and skew over the registers of each level, func mode (the 
 
 ``u_bank2`` is clocked about 80 ps later than the other banks: the top's tree reached its clock pin at 494.9 ps against a target of 427.5 ps (the clock-tree stage's own report).
 The top's own registers spread over 311 ps at SS, far more than any partition's.
+
+Second run: the seventh top run
+-------------------------------
+
+``make flat-timing`` on the seventh top run (placed at a density of 0.45, detailed routing bounded to two rounds with 15,536 markers left, no ECO; ``runs/seg_top_route.rst``), with the same partitions from the flow at ``459a1f9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+     - Worst path
+   * - func, SS, setup
+     - -573.8
+     - -57.7
+     - 917
+     - ``u_sched/u_expand/load_dest[6]`` to ``u_sched/u_credit/read_stored[2]``, the credit unit's 256-way read; the ten worst are all in the credit unit (its reads, then its write decode at about -250 ps)
+   * - func, FF, hold
+     - -125.7
+     - -19.0
+     - 741
+     - ``u_sched/u_credit/loaded[112]`` to a scan input of ``credit[498]``, between the credit unit's own registers
+   * - shift, SS, setup
+     - +5,291.7
+     - 0
+     - 0
+     - (the shift clock's period)
+   * - shift, FF, hold
+     - -71.0
+     - -5.9
+     - 216
+     - ``u_segmenter/wr_data[273]`` to ``wr_data[322]``; then ``u_bank3``'s read data into the merge's egress registers (-57.8 ps), across the partition's edge
+
+Sign-off's own run of the top (``runs/signoff.rst``) read the same worst setup path (-573.8 ps at SS) and -125.7 ps of hold at FF.
+
+Clock insertion delay and skew, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, level
+     - Registers
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF insertion (ps)
+     - FF skew (ps)
+   * - ``clk``, top
+     - 10,644
+     - 655.9 to 928.5
+     - 272.7
+     - 405.6 to 616.7
+     - 211.1
+   * - ``clk``, ``u_bank0`` and ``u_bank2``
+     - 3,937 each
+     - 654.8 to 757.2, 654.4 to 756.7
+     - 102.4
+     - 418.7 to 477.1, 418.4 to 476.8
+     - 58.4
+   * - ``clk``, ``u_bank1`` and ``u_bank3``
+     - 3,937 each
+     - 673.4 to 775.7, 672.8 to 775.1
+     - 102.4
+     - 408.1 to 466.5, 407.8 to 466.2
+     - 58.4
+   * - ``clk``, ``u_edit``
+     - 1,061
+     - 681.1 to 723.3
+     - 42.2
+     - 441.0 to 475.0
+     - 33.9
+   * - ``clk``, all levels
+     - 27,453
+     - 654.4 to 928.5
+     - 274.2
+     - 405.6 to 616.7
+     - 211.1
+   * - ``axi_clk``, top
+     - 96
+     - 745.2 to 825.0
+     - 79.7
+     - 439.1 to 542.6
+     - 103.5
+
+The four banks now start within 19 ps of each other at SS (80 ps apart in the sixth run); ``u_bank1`` and ``u_bank3`` come 19 ps after the other two, as the clock-tree stage's own report gave (23 ps after their target).
+The top's own registers still spread over 273 ps at SS.

@@ -191,6 +191,16 @@ Area is the core (die for the top) of the floorplan the run used.
      - 1,341
      - 35,311
      - die 464.5 x 301.3
+   * - ``seg_top_route.rst``, seventh run
+     - seg_top
+     - ``e4976cb``
+     - placed at a density of 0.45, clock tree, global routing, detailed routing bounded to two rounds, no ECO, GDS, whole sign-off run (flow ``81cacd7`` to ``f1e6125``)
+     - -573.8 (sign-off, SS)
+     - -20.1 (sign-off, SS)
+     - -125.7 ps (sign-off, FF)
+     - 1,623
+     - 15,536
+     - die 464.5 x 301.3
    * - ``signoff.rst``, both partitions rebuilt, recorded
      - seg_edit
      - ``eeed4f4``

@@ -273,3 +273,61 @@ The two rounds of detailed routing were bounded so that the top reached GDS and 
 The markers do not lie where global routing overflowed (the channel crossing) but inside the scheduler's cluster in the east column, which placement packed densely below an empty north half of the column (``runs/seg_top_final.png``): its cells' pins crowd M2 to M4.
 The worst hold paths cross from ``clk`` to ``axi_clk`` (``u_regs/rsp_toggle`` to the engine's ``rsp_seen``, -174.9 ps) and start at the AXI ports: the register unit's ``clk`` registers hang near the root at about 461 ps, while ``axi_clk`` reaches the engine at about 716 ps; no ECO repaired them in this pass.
 Timing read back from the written parasitics is far worse than the stage's own figure: ``eco_start`` and flat timing both read -399.2 ps at SS on a path inside the scheduler's credit unit (``match_dest[3]`` to ``stored_count[1]``) with transitions of 200 to 330 ps at 13 to 40 fF, which the wires of the congested cluster give.
+
+Seventh run: the east column spread
+-----------------------------------
+
+Read against the sixth run's routed database, the markers follow pin density: binned by 10 um, every bin above 15 signal pins per um2 held over a thousand markers after two rounds, and bins under 12 pins per um2 held 25 or fewer on average.
+The densest bins (15 to 17 pins per um2 at 39 to 52% cell area) hold the scheduler's credit unit, ``u_sched/u_credit``: its two 256-way reads of the 256 six-bit credit counters are trees of OR4, OA21 and AND4 cells.
+Instance padding on the credit unit's 11,682 cells (``set_placement_padding -instances``) did not change global placement in this OpenROAD, and the top's density was lowered instead: with global placement at 0.45 instead of 0.65, the same netlist placed with no bin over 11.7 pins per um2 and the column's empty north half filled, for 10.6% more half-perimeter wire (trials on the sixth run's grid, global and detailed placement only).
+The clock-tree stage also hangs a macro clock buffer again where its pin misses its target by more than 15 ps (the sixth run's ``u_bank2`` came 67 ps late).
+
+The run (``make -f flow/flow.mk seg_top-gds`` in ``build/seg_top``, flow at ``81cacd7`` to ``f1e6125``, the sixth run's netlist from the RTL at ``e4976cb``, 14 threads to global routing and 15 after it, on the partitions' routed views from the flow at ``459a1f9``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Value
+   * - Placed setup WNS and TNS, cells, SLVT, utilization
+     - -12.9 ps, -0.01 ns (scheduler ``table_request`` to ``u_context/rd_valid[2]``), 58,390, 1.0%, 71.3% of the core with the partitions
+   * - Registers' mean clock latency at SS
+     - 700.9 ps
+   * - Partition clock pins against their targets
+     - ``u_bank0`` 435.8 / 442.6 ps, ``u_bank1`` 466.0, ``u_bank2`` 435.4, ``u_bank3`` 465.6, ``u_edit`` 577.2 / 571.7 ps; the new balancing pass moved no buffer, since it measured before the constraints were read again with the clock wires on M5, and ``u_bank1`` and ``u_bank3`` came 23 ps late on the final figure
+   * - Setup WNS and TNS after the clock-tree stage
+     - -68.5 ps, -10.9 ns (``u_sched/table_request`` to ``u_credit/buffer_count[4]``, whose capture clock arrives 148 ps before its launch clock; then ``u_expand/cand_dest`` to ``u_context``, -65.8 ps)
+   * - Hold: endpoints before repair, worst after
+     - 3,721 (6,162 in the sixth run), -14.8 ps
+   * - Global routing: overflowed edges after rounds 2, 4, 6, 8 and 10
+     - 7,852, 4,688, 2,282, 1,446, 1,533; 1,623 edges (1,506 tracks) after the stage's repairs, nearly all at the channel crossing and in the vertical channel (x 160 to 200 um), none in the east column; total wire 1,426,017 um
+   * - Setup WNS and TNS on the global route's parasitics, before and after the stage's repairs
+     - -213.9 ps and -418.5 ps, -28.9 ns and -29.5 ns (``u_sched/u_expand/load_dest[6]`` to ``u_credit/read_stored[2]``: the credit unit's 256-way read, with 263 and 352 ps transitions on 41 and 31 fF, and a capture clock 121 ps early)
+
+The stage's repairs run on placement parasitics inside one incremental routing (see the sixth run), so they did not see the longer wires of the spread credit unit; its weak drivers are left to the ECO stage.
+The global-routing stage stopped on its overflow limit of 200 edges after writing its database; the limit for the top is now 2,000 edges (``f1e6125``), and detailed routing started on the written database.
+
+A first, unbounded detailed routing left 37,209 markers after its first round (63,440 in the sixth run) and 15,536 after its second (35,311), 34 and 24 minutes; it was stopped there, since at that rate it would not have ended within the session.
+Of the 15,948 markers listed after the second round, 10,070 lie at x 360 to 440 um, y 120 to 160 um, and 16,220 of the net names in the markers at x 380 to 425 um, y 130 to 160 um belong to ``u_sched/u_credit``: the credit unit's own wiring still exceeds what M2 to M4 offer at 10 to 11.4 signal pins per um2.
+Detailed routing was then run again, bounded to two rounds (``DROUTE_END_ITER=1``), with the ECO stage skipped (``ECO_SKIP=1``), so that the top reaches GDS and a whole sign-off run in this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Value
+   * - Detailed routing, bounded to two rounds
+     - 37,209 and 15,536 markers after the first and second rounds (58 minutes with pin access, sharing the machine with a CI run); of the 15,948 listed: 7,114 end-of-line keep-outs, 3,306 shorts, 2,390 spacing, 1,775 end-of-line spacing, 796 cut spacing; 5,905 on M2, 4,863 on M3, 3,154 on M4; 10,070 at x 360 to 440 um, y 120 to 160 um (the credit unit), 1,107 at the channel crossing (x 160 to 240 um, y 120 to 160 um)
+   * - Hold cells in the final netlist
+     - 5,829
+   * - Setup and hold on the routed database (the stage's own extraction, read in the same session)
+     - +76.2 ps setup, -186.4 ps hold
+   * - ECO stage
+     - skipped (``ECO_SKIP=1``); the final files are the routed database's, two names of repair's clones renamed
+   * - Flat timing (``make flat-timing``, every level's final netlist and parasitics read back)
+     - func at SS -573.8 ps (917 endpoints, TNS -57.7 ns), func at FF hold -125.7 ps (741 endpoints); ``runs/flat_timing.rst``
+
+Every one of the worst setup paths read back from the written parasitics lies inside the credit unit: its two 256-way reads (``u_expand/load_dest`` to ``read_stored``, -573.8 ps; ``match_dest`` to ``stored_count``, -402.0 ps) and its write decode (``written_dest`` and ``written_valid`` to the counters, about -250 ps).
+Spread over about 1.4 times the area it took in the sixth run (density 0.45 against 0.65), the read trees' wires are long, and the stage's repairs, on placement parasitics, did not size their drivers for them (263 to 352 ps transitions at global routing); no ECO repaired them, since the router's markers would have been rerouted with every changed net.
+The worst hold paths also run between the credit unit's own registers (-125.7 ps at FF), over a clock that spreads by 211 ps across the top's registers at FF.
+With the rest of the top's logic at about -70 ps after its clock tree and the credit unit both the densest wiring and the worst timing, the credit unit's structure is what the next run has to change: its counters read by two 256-way trees in one cycle, besides a region of lower density for it or a register stage inside the reads (design review R-18).

@@ -49,6 +49,7 @@ FLAT_OUT := build/flat
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  rm -f $(FLAT_OUT)/flat_$${mode}_$$corner.txt $(FLAT_OUT)/flat_$${mode}_$$corner.rpt; \
 	  MODE=$$mode CORNER=$$corner OUT=$(FLAT_OUT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    sta -no_init -no_splash -exit flow/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_$${mode}_$$corner.log 2>&1 \
 	    || { echo "flat-timing: $$mode $$corner did not finish, see $(FLAT_OUT)/flat_$${mode}_$$corner.log"; status=1; }; \
