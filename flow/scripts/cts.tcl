@@ -353,6 +353,14 @@ for { set round 0 } { $round < 3 } { incr round } {
   estimate_parasitics -placement
 }
 
+# Port budgets now count from the tree's mean arrival, so read the constraints again
+set ::clock_tree_built 1
+source flow/scripts/timing.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_slack cts
+
 # Hang a macro's clock buffer again where its pin missed the target
 # The first choice estimates the branch at 0.4 ps per um of wire; in the sixth
 # top run u_bank2's buffer hung on a repair buffer of the clock net 67 ps late
@@ -360,7 +368,11 @@ for { set round 0 } { $round < 3 } { incr round } {
 # tap whose latency, plus the branch as measured now (its buffer, and its wire
 # at the delay per um that this branch showed), comes nearest the target. Up to
 # two rounds, measured again after each; a move must gain at least 5 ps. The
-# partitions, signed off on the first choice, keep it.
+# partitions, signed off on the first choice, keep it. The pass measures after
+# the constraints are read again with the tree built, as the final figures
+# below are: in the seventh top run it ran before that, saw every pin within
+# 15 ps and moved nothing, while the final figures put u_bank1 and u_bank3
+# 23 ps late.
 set macro_rounds [expr { $level == "seg_top" ? 2 : 0 }]
 for { set round 0 } { $round < $macro_rounds } { incr round } {
   set taps {}
@@ -434,14 +446,6 @@ for { set round 0 } { $round < $macro_rounds } { incr round } {
   estimate_parasitics -placement
 }
 
-
-# Port budgets now count from the tree's mean arrival, so read the constraints again
-set ::clock_tree_built 1
-source flow/scripts/timing.tcl
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-report_slack cts
 foreach entry $hung {
   lassign $entry pin_name target buffer
   puts [format "cts: %s latency %.1f ps, target %.1f ps" $pin_name [slow_latency $pin_name] $target]
