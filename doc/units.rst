@@ -301,6 +301,9 @@ In practice the scheduler registers the request and withholds the issue of the n
 The scheduler registers its inputs (reset, CREDIT_LIMIT, DEST_ENABLE and its writes, table requests, link answers and packet descriptors), and ``lr_*``, ``fr_*`` and ``tbl_taken`` come straight from registers.
 The ``lr_*`` register is refilled only once it is empty, so a link read can be requested every second cycle at most.
 A credit return is matched against the 16 contexts one cycle ahead, and the counts of idle destinations are written back to the 256-entry array through registers that every read bypasses.
+The array is read in two cycles: the first registers one count from each of the 16 groups of 16 counters (selected by ``dest[3:0]``), the second selects the group by ``dest[7:4]`` and bypasses the pending writes.
+A return's read starts in its match stage and a candidate's read as it is loaded, so ``return_space`` and ``read_count`` keep the cycle timing of a one-cycle read.
+Each pending write holds its destination decoded into group and member, so the array write starts from registers.
 A copy-list access is placed in a cycle with no lookup, once no lookup is in flight and before the next packet's first lookup,
 so each packet's expansion sees the old or the new descriptor, never a mixture.
 
