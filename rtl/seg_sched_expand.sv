@@ -352,9 +352,15 @@ module seg_sched_expand
   // the descriptor, so the 256-way credit and enable reads that follow it start
   // from a register. It changes exactly when the descriptor's mask or
   // destinations change, so it always equals the pick of the current mask.
+  // The head entry is named as a whole: a field select through the unpacked
+  // buffer index stops Icarus Verilog's elaboration (the four-state check)
+  entry_t buffer_head;
+
+  assign buffer_head = buffer[buffer_read];
+
   always_ff @(posedge clk) begin
     if (buffer_pop) begin
-      desc_dest <= first_dest(buffer[buffer_read].mask, buffer[buffer_read].dests);
+      desc_dest <= first_dest(buffer_head.mask, buffer_head.dests);
     end
     else if (desc_valid && cand_free) begin
       desc_dest <= first_dest(desc_rest, desc.dests);
@@ -362,7 +368,7 @@ module seg_sched_expand
   end
 
   desc_dest_current: assert property (@(posedge clk) disable iff (rst)
-    desc_valid |-> desc_dest == first_dest(desc.mask, desc_dests));
+    !desc_valid || desc_dest == first_dest(desc.mask, desc_dests));
 
   always_ff @(posedge clk) begin
     if (rst) begin
