@@ -205,3 +205,71 @@ The tool's own lines for the checks that had ended when this was written (about 
 
 The electrical and slack lines list the func-mode corners; shift mode repeats the same slew and hold misses.
 The gate-level simulation of the routed top's netlist passed, and so did equivalence with scan held off.
+
+Top, seventh run
+----------------
+
+``signoff run signoff/seg_top.toml -j 14 --out build/signoff/seg_top`` on the seventh top run (RTL at ``e4976cb``, flow at ``81cacd7`` to ``f1e6125``, placed at a density of 0.45, detailed routing bounded to two rounds with 15,536 markers left, ECO stage skipped; ``runs/seg_top_route.rst``), with the partitions' routed views from the flow at ``459a1f9`` and the pending rows of the sixth run.
+The tool's own lines (open rows' reasons cut here):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    OPEN  size         1 of 2 items passed, 44 s
+            fail cells: 49759 cells (at most 42000), buffers and ties aside; 28000 planned
+    PASS  placement    4 of 4 items passed, 52 s
+    PASS  bench        16 of 16 items passed, 81 s
+    PASS  structure    7 of 7 items passed, 98 s
+    PASS  design       14 of 14 items passed, 110 s
+    PASS  crossings    2 of 2 items passed, 129 s
+    PASS  coverage     3 of 3 items passed, 139 s
+    PASS  equiv        6 of 6 items passed, 161 s
+    PASS  gatesim      24 of 24 items passed, 352 s
+    PASS  grid         7 of 7 items passed, 352 s
+    PASS  parasitics   3 of 3 items passed, 480 s
+    OPEN  electrical   1 of 13 items passed, 482 s
+            fail slew/func/SS: 3290 pins over; worst u_merge/_2893_/A 6.157 ns (at most 0.32)
+            fail capacitance/func/SS: 2 pins over; worst u_sched/u_credit/_15718_/Y 30.53 fF (at most 23.04)
+    OPEN  slack        22 of 36 items passed, 491 s
+            fail setup/func/SS: -0.57381 ns (at least 0), u_sched/u_expand/load_dest[6]$_DFFE_PP_/QN to u_sched/u_credit/read_stored[2]$_DFFE_PP_/D; 458 of 24405 endpoints miss, by 20.05 ns in all
+            fail output_setup/func/SS: -0.19723 ns (at least 0), u_merge/eg_payload[46]$_SDFF_PP0_/QN to eg_payload[46]; 400 of 698 endpoints miss, by 27.65 ns in all
+            fail hold/func/SS: -0.094297 ns (at least 0), u_sched/u_credit/credit[517]$_DFFE_PP_/QN to u_sched/u_credit/credit[493]$_DFFE_PP_/SI; 45 of 24405 endpoints miss, by 1.431 ns in all
+            fail hold/func/FF: -0.1257 ns (at least 0), u_sched/u_credit/loaded[112]$_SDFFE_PP0P_/QN to u_sched/u_credit/credit[498]$_DFFE_PP_/SI; 730 of 24405 endpoints miss, by 17.82 ns in all
+            fail output_hold/func/FF: -0.00068 ns (at least 0), u_regs/u_engine/axi_rdata[11]$_SDFFE_PP0P_/QN to axi_rdata[11]; 6 of 698 endpoints miss, by 0.001725 ns in all
+            (14 items fail in all, with the TT corner and shift mode; the lines are cut here)
+    PASS  corners      11 of 11 items passed, 501 s
+    PASS  power        4 of 4 items passed, 504 s
+    PASS  macros       15 of 15 items passed, 545 s
+    PASS  mutants      2 of 2 items passed, 562 s
+    PASS  exceptions   3 of 3 items passed, 1302 s
+    OPEN  clocks       13 of 16 items passed, 1302 s
+            fail port_skew/func/SS/clk: 0.099233 ns (at most 0.047059), u_merge/eg_payload[368]$_SDFF_PP0_/CLK at 0.8754, mean 0.7761; 171 of 932 port registers over
+    PASS  constrained  19 of 19 items passed, 1302 s
+    PASS  sdc          21 of 21 items passed, 1304 s
+    OPEN  ir           0 of 2 items passed, 1511 s
+            fail drop/VSS: 6.5989 % (at most 2.5), 46.2 mV at u_bank2 (111.444, 72.904)
+            fail drop/VDD: 7.0216 % (at most 2.5), 49.2 mV at u_bank2 (111.636, 72.9)
+    OPEN  lvs          6 of 7 items passed, 1740 s
+            fail shorts: 632 shorts: VDD to VSS to cfg_index[7] to cfg_rdata[103], merge_data[741] to u_merge/_1791_, ... and 627 more
+    OPEN  routing      4 of 40 items passed, 1830 s
+            (15,570 violations in routing/violations.txt: 3,101 end-of-line keep-outs on M2, 1,779 on M4, 1,722 on M3, 1,489 spacing on M3, 1,407 shorts on M2 and the rest; 36 rule and layer items fail)
+    OPEN  rtl          3 of 6 items passed, 3637 s
+            fail outputs: 1 of 652 outputs differ from the RTL: axi_rresp[1]
+            fail registers: 956 of 10425 registers' next states differ from the RTL: u_alloc.queue_block[1][0], ... and 951 more
+            fail macros: 29 of 2562 macro inputs differ from the RTL: u_edit/cl_req_valid, u_bank3/rd_valid, u_bank2/rd_addr[0], ... and 24 more
+            note: 389 registers of the RTL have no partner: u_alloc.queue_block[2][6], ...
+            note: 343 registers of the final netlist have no partner: u_alloc.queue_block[0][10], ...
+    OPEN  drc          3 of 22 items passed, 4379 s
+            (19 rule items fail: M4.S.2 622, M4.AUX.3 406, M4.S.1 372, V4.S.1-2-3 168, M5.S.2 158, M6.W.2 58, M6.S.2 36 and others from the routing markers; V6.S.1-2-3 3,830, with the tool's hint "in the grid's via arrays, give add_pdn_connect a wider -cut_pitch")
+    OPEN  levels       0 of 2 items passed, 0 s
+            fail seg_bank: build/signoff/seg_bank/report.json says PASS, but changed since: rtl/seg_axi_engine.sv, rtl/seg_regs.sv
+            fail seg_edit: build/signoff/seg_edit/report.json says PASS, but changed since: rtl/seg_axi_engine.sv, rtl/seg_regs.sv
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN seg_top (not signed off): 19 passed; open: size, rtl, routing, ir, drc, lvs, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+This is the top's first whole sign-off run that ended (1 hour 13 minutes, most of it DRC in 292 windows); every failing item fell under a pending row, so the verdict is OPEN.
+The rtl check, which had not ended on the sixth run, compares the final netlist's next-state functions with the RTL's, register by register: it paired all but 389 of the RTL's registers and 343 of the netlist's (names in ``u_alloc.queue_block`` among them) and found 956 registers, one output and 29 macro inputs that differ, while the gate-level simulation of the same netlist passed all 24 of its items and equivalence with scan held off passed; the difference is not traced yet.
+The levels check finds the partitions' passing runs older than the register unit's RTL change at ``e4976cb``: a partition's design includes the top's RTL, since it is tested where it stands.
