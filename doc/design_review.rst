@@ -103,8 +103,8 @@ A run named here is a run of the top-level testbench (``+test=NAME``) unless it 
    * - R-18
      - The top cannot be routed on its floorplan. In its third run (82 um east column) global routing left 15,189 overflowed edges after ten rounds, most beside the edit partition and at the crossing of the bank channels, after 15,567 hold buffers from the clock tree; in the fourth (112.9 um column, delay cells for hold) 13,036. The scheduler and the register unit packed into the 12 um between ``u_bank1`` and ``u_edit`` and the strip east of it; the west banks' read buses (1,110 wires) crossed the east banks on M6, the only horizontal layer there, with their repeaters in the channels.
      - high
-     - In the fifth run the edit partition stands flush with the east edge, the west strip is 40 um wide, and the east cluster is placed without a region (global placement converges instead of stopping at 25% overflow); the bank drives its read port with BUFx12f cells, which takes the repeaters off those nets; top hold repair keeps setup slack. Global routing then left 2,397 overflowed edges after ten rounds, nearly all on M6 over the east banks. The west banks' read buses are now joined where the channels cross (``seg_read_join``), so one bus crosses the east banks: in a trial the overflow after four rounds fell from 10,013 edges to 2,981, now at the channel crossing and south-west of ``u_edit``. In the sixth run (RTL at ``e4976cb``) global routing left 1,341 overflowed edges after ten rounds, about half of what the global router counts over the partitions being an artefact of its halved M6 there; two bounded rounds of detailed routing left 35,311 markers, most inside the scheduler's densely placed cluster in the east column. The seventh run placed the top at a density of 0.45, which took the densest 10 um bins from 17 to 11.7 signal pins per um2; two rounds then left 15,536 markers, two thirds of them in the scheduler's credit unit, and every one of the worst setup paths read back from the routed parasitics lies there too (-573.8 ps on its read). The credit unit reads its 256 six-bit counters by two 256-way trees and writes them through a 256-way decode, each in one cycle, and spread out these trees' wires no longer fit the cycle or M2 to M4. Still open: a register stage inside the credit unit's reads and write decode, or fewer read ports (an RTL change, with the bypass of pending writes widened to match), or a region of much lower density for the unit; then a clean route of the top, its ECO, and a passing sign-off run.
-     - Global routing of the top (``runs/seg_top_route.rst``, fifth run); the seventh run's routing markers and flat timing (``runs/seg_top_route.rst``, ``runs/flat_timing.rst``).
+     - In the fifth run the edit partition stands flush with the east edge, the west strip is 40 um wide, and the east cluster is placed without a region (global placement converges instead of stopping at 25% overflow); the bank drives its read port with BUFx12f cells, which takes the repeaters off those nets; top hold repair keeps setup slack. Global routing then left 2,397 overflowed edges after ten rounds, nearly all on M6 over the east banks. The west banks' read buses are now joined where the channels cross (``seg_read_join``), so one bus crosses the east banks: in a trial the overflow after four rounds fell from 10,013 edges to 2,981, now at the channel crossing and south-west of ``u_edit``. In the sixth run (RTL at ``e4976cb``) global routing left 1,341 overflowed edges after ten rounds, about half of what the global router counts over the partitions being an artefact of its halved M6 there; two bounded rounds of detailed routing left 35,311 markers, most inside the scheduler's densely placed cluster in the east column. The seventh run placed the top at a density of 0.45, which took the densest 10 um bins from 17 to 11.7 signal pins per um2; two rounds then left 15,536 markers, two thirds of them in the scheduler's credit unit, and every one of the worst setup paths read back from the routed parasitics lies there too (-573.8 ps on its read). The credit unit reads its 256 six-bit counters by two 256-way trees and writes them through a 256-way decode, each in one cycle, and spread out these trees' wires no longer fit the cycle or M2 to M4. The RTL at ``adf2ca2`` reads the counters in two cycles (16 group counts registered by ``dest[3:0]``, then the group and the pending writes) and writes them from registered decodes, keeping the unit's cycle timing at its ports. Still open: a top run on that RTL, a clean route of the top, its ECO, and a passing sign-off run.
+     - Global routing of the top (``runs/seg_top_route.rst``, fifth run); the seventh run's routing markers and flat timing (``runs/seg_top_route.rst``, ``runs/flat_timing.rst``); the credit unit's change by the top-level testbench and the scheduler's unit bench.
    * - R-19
      - A core reset of three cycles, the interface's minimum, meets bank reads in flight. The merge holds ``eg_valid`` low from the first cycle of its reset, but the partitions take the reset later through registers of their own and still answer, so the egress data row shows their cells with ``eg_valid`` low for three cycles after ``rst_n`` rises.
      - medium

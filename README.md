@@ -11,7 +11,7 @@ The documents in `doc/` are the design specification, the interface (every port 
 
 ## Targets and results
 
-Partition layout figures are from the flow at `459a1f9` (both partitions rebuilt with the bank's strong read-port drivers and the ECO stage's hold and slew margins; their RTL has not changed since `eeed4f4`), top layout figures from the seventh top run (its netlist from the RTL at `e4976cb`, flow at `81cacd7` to `f1e6125`, detailed routing bounded to two rounds and no ECO), and bench figures from `e4976cb`, unless the row names another run; the run records are in `runs/` (`runs/runs.rst` has the table of runs, `runs/signoff.rst` the sign-off runs).
+Partition layout figures are from the flow at `459a1f9` (both partitions rebuilt with the bank's strong read-port drivers and the ECO stage's hold and slew margins; their RTL has not changed since `eeed4f4`), top layout figures from the seventh top run (its netlist from the RTL at `e4976cb`, flow at `81cacd7` to `f1e6125`, detailed routing bounded to two rounds and no ECO), and bench figures from `e4976cb`, unless the row names another run. The RTL at `adf2ca2` changes the scheduler's credit unit after the last layout run (two-cycle reads and decoded writes, the same cycle timing at its ports); its bench, coverage and mutant figures come from CI at that RTL, and no layout of it has been run yet; the run records are in `runs/` (`runs/runs.rst` has the table of runs, `runs/signoff.rst` the sign-off runs).
 Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty and ideal clocks, so it is not a sign-off figure; sign-off figures say so.
 
 | Target | Specification | Measured | Run |
@@ -33,13 +33,13 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | SLVT share | at most 32% | 1.0% at the top's placement (seventh run), 0.1% in the routed edit partition, 0.2% in the routed bank | counts of the databases |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); seg_top **7.02% VDD, 6.60% VSS** by sign-off's ir check on the sixth run, whose block model feeds each partition at its pins' midpoints (design review R-21); by the project's own check (`make ir-top`, blocks fed along their pins) 2.15% VDD and **2.69% VSS** on the seventh run, and **3.12%** with the edit partition's own drop (`make ir-total`) | `runs/signoff.rst` |
 | Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level | `runs/scan.rst` |
-| Testbench | every run passes, under 40 s | 12 runs pass in 6.9 s of run time (`make bench` at `e4976cb`); gate-level runs of the routed edit and bank partitions pass | `make bench` |
-| Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.0% (top), 95.6% (bank), 100% (edit) | `signoff run ... --only coverage` |
+| Testbench | every run passes, under 40 s | 12 runs pass in 6.9 s of run time (`make bench` at `e4976cb`), and again at `adf2ca2` (both rates 99.9% or more); gate-level runs of the routed edit and bank partitions, and of the seventh top run, pass | `make bench` |
+| Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.3% (top, CI at `adf2ca2`), 95.6% (bank), 100% (edit) | `signoff run ... --only coverage` |
 | Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 29 of 30 and 20 of 20; seg_bank 29 of 30 and 18 of 20 (testbench at `f4b8c5c`); seg_edit 29 of 30 and 19 of 20 (testbench at `662f2de`) | `signoff run ... --only bench,mutants` |
 
 ## What is closed and what is open
 
-The design is not signed off as a whole. Both partitions pass sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`). The top has reached GDS twice: in its seventh run, placed at a lower density, two bounded rounds of detailed routing left 15,536 markers (35,311 in the sixth run), no ECO was run, and its whole sign-off run fails on routing, timing, electrical and IR checks (`runs/signoff.rst`, design review R-18 and R-21). Every check that does not pass stands in `signoff/pending` with its figure or reason.
+The design is not signed off as a whole. Both partitions passed sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`), on RTL that has changed since at the top level, which their designs include. The top has reached GDS twice: in its seventh run, placed at a lower density, two bounded rounds of detailed routing left 15,536 markers (35,311 in the sixth run), no ECO was run, and its first whole sign-off run to end says SIGNOFF OPEN: 19 checks pass, and size, rtl, routing, ir, drc, lvs, slack, clocks, electrical, levels and record fail, each under its row in `signoff/pending` (`runs/signoff.rst`, design review R-18 and R-21).
 
 Closed:
 
@@ -51,29 +51,31 @@ Closed:
 * The edit partition, signed off again on the flow at `459a1f9`: setup +64.2 ps, hold +6.7 ps, 24.8 mW.
 * The bank partition, signed off again on the flow at `459a1f9`, with BUFx12f drivers on its read port: setup +37.2 ps, hold +4.9 ps, 38.7 mW.
 * The egress data row is cleared in reset (R-19), so a core reset of three cycles during bank reads leaves it zero with `eg_valid` low.
-* The project's own checks: copy latency (6 cycles), SLVT share, four-state simulation after reset, the floorplan and scan check, flat timing across the hierarchy (`make flat-timing`, run on the sixth and seventh top runs, `runs/flat_timing.rst`), and the top's static IR drop with the partitions fed along their supply pins (`make ir-top`, which fails on the seventh run, and `make ir-top-bad-input`).
+* The project's own checks: copy latency (6 cycles), SLVT share, four-state simulation after reset (which could not compile under Icarus Verilog 13 from `eeed4f4` until `8a873eb`, and passes again), the floorplan and scan check, flat timing across the hierarchy (`make flat-timing`, run on the sixth and seventh top runs, `runs/flat_timing.rst`), and the top's static IR drop with the partitions fed along their supply pins (`make ir-top`, which fails on the seventh run, and `make ir-top-bad-input`).
 
 Open:
 
 * **Top routing and timing, the scheduler's credit unit (R-18):** the seventh run placed the top at a density of 0.45 instead of 0.65, which took the densest 10 um bins from 17 to 11.7 signal pins per um2; detailed routing then left 37,209 and 15,536 markers after its first two rounds (63,440 and 35,311 in the sixth run), and was bounded there (`DROUTE_END_ITER=1`), with the ECO stage skipped (`ECO_SKIP=1`). Two thirds of the markers, and every one of the worst setup paths, lie in the scheduler's credit unit, whose 256 six-bit counters are read by two 256-way trees and written by a 256-way decode in one cycle: read back from the written parasitics, sign-off and flat timing both give -573.8 ps at SS on its read (`u_expand/load_dest` to `read_stored`), and -125.7 ps of hold at FF between its own registers. Global routing left 1,623 overflowed edges at the channel crossing, where the global router counts M6 at half its tracks over the partitions (`runs/seg_top_route.rst`). The credit unit needs a structure that routes (a register stage inside its reads, or fewer read ports) or a region of much lower density, and the top then a route to zero markers and its ECO.
+* **Top netlist against RTL:** sign-off's rtl check, which ended for the first time on the seventh run, finds 956 of 10,425 registers' next states, one output (`axi_rresp[1]`) and 29 macro inputs of the final netlist differing from the RTL at `e4976cb`, with 389 registers of the RTL and 343 of the netlist unpaired (names in `u_alloc.queue_block` among them); gate-level simulation of the same netlist and equivalence with scan held off pass. Not traced yet.
+* **Top DRC beyond the routing markers:** 3,830 V6 spacing errors in the grid's via arrays (the first ones in the east column) and 58 M6 shapes taller than 640 nm, to be traced in the top's power grid.
 * **Top electrical:** 3,290 pins over the 320 ps slew limit at SS (worst 6.2 ns in the merge) and two over their capacitance limit, since no ECO ran on the routed top.
 * **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles, so it reads the banks' whole current through up to 14 um of their M5 straps (7.02% VDD and 6.60% VSS on the sixth run); this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`) stands in. It still fails: 2.69% on VSS at the north banks, whose straps get five rows of the top's VSS stacks against six of VDD, and 3.12% with the edit partition's own drop. The top's M8 straps over the partitions are to be made denser.
 * **Top size:** 54,486 cells at synthesis against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 464.5 x 301.3 um (1.54 to 1) against 1.2 to 1 (R-17, R-18).
 * **Top clock tree:** the top's registers spread from 654 to 929 ps at SS (flat timing); the balancing pass for the partitions' clock pins added in the seventh run measured before the clock wires were set to M5 and moved nothing, and `u_bank1` and `u_bank3` came 23 ps after their target.
 * **Mutant survivors:** at the top, the sequence register file's read enable stuck high survives; every use of the data it reads is qualified by a valid bit, so it changes no port. In the bank, three mutants of the read-hazard flag (`address_hit` and `rd_hazard`) survive the top-level testbench, since the top never reads a cell that still waits in a write buffer; the bank's unit bench (`make units`) fails all three. In the edit partition, inverting bit 7 of the copy-list address after initialization moves every lookup and table access to the same other row, and a table-B write that also raises table A's write decode finds table A's enable low, since a copy-list access never meets a lookup; neither can change a port.
-* RTL freeze is not declared: the seventh run shows that the credit unit's one-cycle 256-way reads and write decode neither route nor meet timing once spread, so the RTL of `seg_sched_credit` is expected to change.
+* RTL freeze is not declared: the seventh run showed that the credit unit's one-cycle 256-way reads and write decode neither route nor meet timing once spread. The RTL at `adf2ca2` reads the counters in two cycles (16 group counts registered by `dest[3:0]`, the group and the pending writes selected next) and writes them from registered decodes, with the unit's ports keeping their cycle timing: the top-level testbench, the scheduler's unit bench (its simulation; the buffer model that the same script runs needs `rumur`, which this machine lacks), the depth sweep, coverage, mutants and the four-state check pass on it, and a one-off comparison of the old and new unit in lockstep over the scheduler's unit bench and all 12 top-level runs (130,550 cycles, not part of the repository) found no difference. It adds 251 flops (11,952 to 12,483 cells for the unit alone in Yosys). No layout of it has been run, so freeze waits for a top run on it; the partitions' sign-off runs are to be repeated on the frozen RTL.
 
 ## Tools
 
 The sign-off of this project is the installed command `signoff` (version 1.6d), configured in `signoff/` for each level; it is required, and only its verdict SIGNOFF PASS counts as signed off.
 The limits in `signoff/*.limits.toml` are the specification's and are not edited here.
-The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, and, for `make model` only, the Debian package `rumur`.
+The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, and, for `make model` and the buffer model that the scheduler's unit bench runs in `make units` (`SKIP_MODEL=1` leaves it out), the Debian package `rumur`.
 
 ## Test command
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs, in about 15 to 18 minutes on 15 cores (14 min 42 s from a clean clone at commit `459a1f9`, and about 18 minutes at `dc5e588`, all nine steps passing each time, with flow or sign-off runs sharing the machine):
+It runs, in about 15 to 18 minutes on 15 cores (14 min 42 s from a clean clone at commit `459a1f9`, about 18 minutes at `dc5e588`, and about 19 minutes at `f1e6125` and on the merge of the credit unit's change, all nine steps passing each time, with flow or sign-off runs sharing the machine):
 
 * `signoff run signoff/<level>.toml --only lock,design,bench,mutants,coverage` for each level;
 * the flow of `seg_bank` through global placement with its floorplan and scan check (`flow/scripts/check_floorplan.tcl`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
