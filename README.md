@@ -31,7 +31,7 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Die | rectangle, 1.2 to 1 | **464.5 x 301.3 um (1.54 to 1)**, routed with 15,536 routing markers left in the seventh run (35,311 in the sixth) | `runs/seg_top_route.rst` |
 | Plain channels | at most 12 um | 11.88 um | floorplan check |
 | SLVT share | at most 32% | 1.0% at the top's placement (seventh run), 0.1% in the routed edit partition, 0.2% in the routed bank | counts of the databases |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); seg_top **7.02% VDD, 6.60% VSS** by sign-off's ir check on the sixth run, whose block model feeds each partition at its pins' midpoints (design review R-21); by the project's own check (`make ir-top`, blocks fed along their pins) 2.15% VDD and **2.69% VSS** on the seventh run, and **3.12%** with the edit partition's own drop (`make ir-total`) | `runs/signoff.rst` |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); seg_top **7.02% VDD, 6.60% VSS** by sign-off's ir check on the sixth and seventh runs, whose block model feeds each partition at its pins' midpoints (design review R-21); by the project's own check (`make ir-top`, blocks fed along their pins) 2.15% VDD and **2.69% VSS** on the seventh run, and **3.12%** with the edit partition's own drop (`make ir-total`) | `runs/signoff.rst` |
 | Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level | `runs/scan.rst` |
 | Testbench | every run passes, under 40 s | 12 runs pass in 6.9 s of run time (`make bench` at `e4976cb`), and again at `adf2ca2` (both rates 99.9% or more); gate-level runs of the routed edit and bank partitions, and of the seventh top run, pass | `make bench` |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.3% (top, CI at `adf2ca2`), 95.6% (bank), 100% (edit) | `signoff run ... --only coverage` |
@@ -59,7 +59,7 @@ Open:
 * **Top netlist against RTL:** sign-off's rtl check, which ended for the first time on the seventh run, finds 956 of 10,425 registers' next states, one output (`axi_rresp[1]`) and 29 macro inputs of the final netlist differing from the RTL at `e4976cb`, with 389 registers of the RTL and 343 of the netlist unpaired (names in `u_alloc.queue_block` among them); gate-level simulation of the same netlist and equivalence with scan held off pass. Not traced yet.
 * **Top DRC beyond the routing markers:** 3,830 V6 spacing errors in the grid's via arrays (the first ones in the east column) and 58 M6 shapes taller than 640 nm, to be traced in the top's power grid.
 * **Top electrical:** 3,290 pins over the 320 ps slew limit at SS (worst 6.2 ns in the merge) and two over their capacitance limit, since no ECO ran on the routed top.
-* **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles, so it reads the banks' whole current through up to 14 um of their M5 straps (7.02% VDD and 6.60% VSS on the sixth run); this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`) stands in. It still fails: 2.69% on VSS at the north banks, whose straps get five rows of the top's VSS stacks against six of VDD, and 3.12% with the edit partition's own drop. The top's M8 straps over the partitions are to be made denser.
+* **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles, so it reads the banks' whole current through up to 14 um of their M5 straps (7.02% VDD and 6.60% VSS on the sixth and seventh runs); this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`) stands in. It still fails: 2.69% on VSS at the north banks, whose straps get five rows of the top's VSS stacks against six of VDD, and 3.12% with the edit partition's own drop. The top's M8 straps over the partitions are to be made denser.
 * **Top size:** 54,486 cells at synthesis against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 464.5 x 301.3 um (1.54 to 1) against 1.2 to 1 (R-17, R-18).
 * **Top clock tree:** the top's registers spread from 654 to 929 ps at SS (flat timing); the balancing pass for the partitions' clock pins added in the seventh run measured before the clock wires were set to M5 and moved nothing, and `u_bank1` and `u_bank3` came 23 ps after their target.
