@@ -8,6 +8,14 @@ source flow/scripts/timing.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+# The kit's technology LEF spaces V6 cuts 34 nm apart, and its DRC deck wants
+# 45 nm (V6.S.1-2-3): the seventh top run's signal vias between M6 and M7 broke
+# it 3,830 times. The router takes the deck's spacing. Only the top routes
+# above M5, so the partitions have no V6 cut to space.
+foreach rule [[[ord::get_db_tech] findLayer V6] getTechLayerCutSpacingTableDefRules] {
+  $rule setDefault [ord::microns_to_dbu 0.045]
+}
+
 # The routing layers are those that timing.tcl sets
 # The bank stops improving at about 3,300 markers after its second round, in
 # its logic band (design review R-17), so ten rounds bound it to about an hour;

@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0 \
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 12.5 -offset 5.0 \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0 \
   -extend_to_boundary
@@ -39,9 +39,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the partitions' M5 supply pins to the M8 mesh by via stacks
+# M8 runs at 12.5 um over the whole die, twice as dense as M9, so that a
+# partition's current crosses at most about 6 um of its 0.12 um M5 straps to
+# a stack: at 25 um the top's own drop check read 2.69% on VSS at the north
+# banks on the seventh run. Each stack is one column of eight cuts at a 78 nm
+# pitch: pdngen's default arrays filled the whole 0.12 x 1.6 um crossing with
+# 48 cuts 34 nm apart, against the deck's 45 nm between V6 cuts
+# (V6.S.1-2-3), and their M6 landings stood 1.57 um tall across a horizontal
+# layer, against the deck's 640 nm (M6.W.2, 58 markers on the seventh run).
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
   -cells $partitions -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -max_rows 8 -cut_pitch {0.078 0.078}
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams \
   -halo {2.0 2.0 2.0 2.0}

@@ -4,6 +4,21 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map each array of registers to one register a word, ahead of synthesis's
+# memory passes (SYNTH_MAP_ARRAYS, set by the top)
+# Those passes merged neighbouring words of the top's arrays into wider ones,
+# so that the allocator's queue_block[1] became bits 8 to 15 of queue_block[0]:
+# the netlist's register names then left the RTL's, and sign-off's RTL check
+# could pair 389 of the RTL's registers with none of the netlist's (seventh top
+# run). The partitions' netlists keep the RTL's names as they are synthesized,
+# and were signed off so.
+if { [info exists ::env(SYNTH_MAP_ARRAYS)] && $::env(SYNTH_MAP_ARRAYS) } {
+  yosys proc
+  memory_collect
+  memory_map
+  opt_clean
+}
+
 # Keep every module of the RTL as its own level of hierarchy
 synth -run :fine
 keep_hierarchy

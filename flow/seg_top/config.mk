@@ -3,6 +3,8 @@
 export DESIGN_NAME = seg_top
 export DESIGN_NICKNAME = seg_top
 export SYNTH_BLACKBOXES = seg_bank seg_edit
+# Arrays become one register a word before the memory passes (synth.tcl)
+export SYNTH_MAP_ARRAYS = 1
 include $(dir $(DESIGN_CONFIG))../synth.mk
 
 # The partitions' SRAM views resolve the modules inside the black boxes
