@@ -10,7 +10,7 @@ seg_bank,excepted_endpoints,0
 seg_bank,exceptions,4
 seg_bank,hold_slack_ns,0.004862
 seg_bank,period_ns,0.94118
-seg_bank,power_mw,38.7024
+seg_bank,power_mw,38.6724
 seg_bank,setup_slack_ns,0.037244
 seg_bank,synth_cells,13920
 seg_bank,timed_endpoints,18070
@@ -26,7 +26,7 @@ seg_edit,excepted_endpoints,0
 seg_edit,exceptions,4
 seg_edit,hold_slack_ns,0.00665
 seg_edit,period_ns,0.94118
-seg_edit,power_mw,24.8247
+seg_edit,power_mw,24.8502
 seg_edit,setup_slack_ns,0.064182
 seg_edit,synth_cells,3437
 seg_edit,timed_endpoints,5624

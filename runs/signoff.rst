@@ -149,6 +149,17 @@ Each step was judged by a whole sign-off run:
      - ``459a1f9``, slew and capacitance repaired with 20% of margin
      - ``SIGNOFF PASS seg_bank``: setup +37.2 ps, hold +4.9 ps, 38.70 mW, 236,720 um of wire; these figures are the ones in ``runs/signoff.csv``
 
+Both partitions signed off again on the RTL of ``8a873eb``
+-----------------------------------------------------------
+
+Each partition's design includes the top's RTL, for its bench, coverage and mutants, so the register unit's change (``e4976cb``) and the credit unit's (``adf2ca2``, ``8a873eb``) made their recorded runs older than the RTL (the top's ``levels`` check).
+Both were run again, whole, on the same routed databases and views (flow at ``459a1f9``), with ``signoff run signoff/LEVEL.toml -j 3 --record``::
+
+  SIGNOFF PASS seg_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS seg_edit: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every recorded figure is unchanged but power, which follows the bench's activity: 38.67 mW in the bank (38.70 before) and 24.85 mW in the edit partition (24.82).
+
 Top, first routed pass
 ----------------------
 

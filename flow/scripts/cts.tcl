@@ -387,6 +387,7 @@ for { set round 0 } { $round < $macro_rounds } { incr round } {
     lassign $entry pin_name target buffer
     set latency [slow_latency $pin_name]
     if { $latency == "" } {
+      puts "cts: $pin_name has no clock arrival, left where it hangs"
       continue
     }
     set error [expr { $latency - $target }]
@@ -448,7 +449,12 @@ for { set round 0 } { $round < $macro_rounds } { incr round } {
 
 foreach entry $hung {
   lassign $entry pin_name target buffer
-  puts [format "cts: %s latency %.1f ps, target %.1f ps" $pin_name [slow_latency $pin_name] $target]
+  set latency [slow_latency $pin_name]
+  if { $latency == "" } {
+    puts [format "cts: %s has no clock arrival, target %.1f ps" $pin_name $target]
+  } else {
+    puts [format "cts: %s latency %.1f ps, target %.1f ps" $pin_name $latency $target]
+  }
 }
 report_worst_slack -min -digits 1
 puts "cts: [sta::endpoint_violation_count min] hold endpoints violated before repair"
