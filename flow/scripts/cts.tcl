@@ -69,7 +69,7 @@ proc tree_buffers { net_name } {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-           || [string match macro_clkbuf* [$inst getName]] } {
+           || [string match macro_clkbuf* [$inst getName]] || [string match port_clkbuf* [$inst getName]] } {
         continue
       }
       set out_net [[$inst findITerm Y] getNet]
@@ -224,7 +224,10 @@ proc clock_driver { iterm } {
 }
 
 proc gate_of_register { pin } {
-  set iterm [sta::sta_to_db_pin $pin]
+  return [gate_of_iterm [sta::sta_to_db_pin $pin]]
+}
+
+proc gate_of_iterm { iterm } {
   for { set depth 0 } { $depth < 20 } { incr depth } {
     set driver [clock_driver $iterm]
     if { $driver == "NULL" } {
@@ -456,6 +459,282 @@ foreach entry $hung {
     puts [format "cts: %s latency %.1f ps, target %.1f ps" $pin_name $latency $target]
   }
 }
+# Bring the top's port registers to the registers' mean latency
+# Sign-off holds every register on a port path within 5% of the period of the
+# clock's mean arrival at its registers (47.1 ps for clk). In the seventh top
+# run 171 of 932 were over, the egress payload registers at the east edge up
+# to 99 ps after the mean (u_merge/eg_payload[368]: 875.4 ps against 776.1 ps).
+# A port register is a startpoint of a path to an output or an endpoint of a
+# path from an input, as the constraints time them in this mode. Those more
+# than 25 ps from the mean of clk's registers, and not behind a clock gate,
+# move in groups, one for each net that clocks them, onto a new buffer at the
+# group's centre, hung on the tree buffer whose latency, plus the new buffer
+# (25 ps) and its wire (0.4 ps per um), comes nearest the mean, with 0.1 ps
+# per um charged against long branches. A second round hangs a group's buffer
+# again where the group's mean still misses by more than 15 ps. The partitions
+# pass this check unaided and keep their trees.
+# A register's clock pin as the database names it
+proc db_pin_name { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc port_register_clock_pins { clock_name } {
+  set found [dict create]
+  set ends {}
+  set inputs [all_inputs -no_clocks]
+  if { [llength $inputs] > 0 } {
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint]
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    lappend ends [get_property $path startpoint]
+  }
+  foreach pin $ends {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if { $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL" } {
+      continue
+    }
+    dict set found [$inst getName]/CLK $clock_iterm
+  }
+  return $found
+}
+
+set port_rounds [expr { $level == "seg_top" ? 2 : 0 }]
+set port_margin 25.0
+set port_index 0
+set port_buffers {}
+for { set round 0 } { $round < $port_rounds } { incr round } {
+  set latency_of [dict create]
+  set all {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if { $clock != "clk" } {
+      continue
+    }
+    dict for {pin corners} $pins {
+      set latency [expr { 1e12 * [slow_seconds $corners] }]
+      dict set latency_of [db_pin_name $pin] $latency
+      lappend all $latency
+    }
+  }
+  if { [llength $all] == 0 } {
+    puts "cts: no register latencies of clk, port registers not balanced"
+    break
+  }
+  set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
+  set ports [port_register_clock_pins clk]
+  set over 0
+  set worst 0.0
+  set by_net [dict create]
+  set gated 0
+  dict for {pin_name iterm} $ports {
+    if { ![dict exists $latency_of $pin_name] } {
+      continue
+    }
+    set error [expr { [dict get $latency_of $pin_name] - $mean }]
+    if { abs($error) > abs($worst) } {
+      set worst $error
+    }
+    if { abs($error) > 47.0 } {
+      incr over
+    }
+    if { abs($error) <= $port_margin } {
+      continue
+    }
+    if { [gate_of_iterm $iterm] != "" } {
+      incr gated
+      continue
+    }
+    set net [$iterm getNet]
+    dict lappend by_net [list [$net getName] [expr { $error > 0 }]] [list $iterm $error]
+  }
+  puts [format "cts: round %d, %d port registers of clk, mean %.1f ps, worst %+.1f ps, %d over 47 ps, %d gated left" \
+    $round [dict size $ports] $mean $worst $over $gated]
+  set taps {}
+  foreach candidate [tree_buffers $root_net_name] {
+    set latency [slow_latency [$candidate getName]/Y]
+    if { $latency != "" } {
+      lappend taps [list $candidate $latency {*}[box_center [$candidate getBBox]]]
+    }
+  }
+  set moved 0
+  if { $round == 0 } {
+    # New buffers for the groups
+    dict for {key members} $by_net {
+      set sx 0
+      set sy 0
+      set errors {}
+      foreach member $members {
+        lassign $member iterm error
+        lassign [box_center [[$iterm getInst] getBBox]] mx my
+        incr sx $mx
+        incr sy $my
+        lappend errors $error
+      }
+      set count [llength $members]
+      set x [expr { $sx / $count }]
+      set y [expr { $sy / $count }]
+      set group_error [expr { [tcl::mathop::+ {*}$errors] / $count }]
+      set best ""
+      set best_cost 0
+      set best_estimate 0
+      foreach tap $taps {
+        lassign $tap candidate latency cx cy
+        set distance [microns [expr { abs($cx - $x) + abs($cy - $y) }]]
+        set estimate [expr { $latency + $buffer_delay + $wire_delay * $distance }]
+        set cost [expr { abs($estimate - $mean) + 0.1 * $distance }]
+        if { $best == "" || $cost < $best_cost } {
+          set best $candidate
+          set best_cost $cost
+          set best_estimate $estimate
+        }
+      }
+      if { $best == "" || abs($best_estimate - $mean) >= abs($group_error) - 10.0 } {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $macro_buffer port_clkbuf_$port_index]
+      set net [odb::dbNet_create $block port_clknet_$port_index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+      [$buffer findITerm Y] connect $net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend port_buffers $buffer
+      puts [format "cts: %d port registers on %s, %+.1f ps from the mean, on port_clkbuf_%d after %s (expected %+.1f ps)" \
+        $count [lindex $key 0] $group_error $port_index [$best getName] [expr { $best_estimate - $mean }]]
+      incr port_index
+      incr moved
+    }
+    if { $moved > 0 } {
+      connect_supplies
+      detailed_placement -max_displacement {500 400}
+    }
+  } else {
+    # Hang a group's buffer again where the group still misses
+    foreach buffer $port_buffers {
+      set net [[$buffer findITerm Y] getNet]
+      set errors {}
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if { [$iterm isInputSignal] && [dict exists $latency_of $name] } {
+          lappend errors [expr { [dict get $latency_of $name] - $mean }]
+        }
+      }
+      if { [llength $errors] == 0 } {
+        continue
+      }
+      set error [expr { [tcl::mathop::+ {*}$errors] / [llength $errors] }]
+      if { abs($error) <= 15.0 } {
+        continue
+      }
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set feed_latency ""
+      set feed_box ""
+      foreach iterm [$feed getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set feed_latency [slow_latency [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set feed_box [[$iterm getInst] getBBox]
+        }
+      }
+      if { $feed_latency == "" } {
+        continue
+      }
+      lassign [box_center [$buffer getBBox]] x y
+      lassign [box_center $feed_box] fx fy
+      set old_distance [microns [expr { abs($fx - $x) + abs($fy - $y) }]]
+      # What the group's branch took, measured: the buffer, its wire and its own net
+      set branch [expr { $mean + $error - $feed_latency }]
+      set per_um [expr { $old_distance > 10.0 ? max(0.1, ($branch - $buffer_delay) / $old_distance) : $wire_delay }]
+      set best ""
+      set best_cost 0
+      set best_estimate 0
+      foreach tap $taps {
+        lassign $tap candidate tap_latency cx cy
+        set distance [microns [expr { abs($cx - $x) + abs($cy - $y) }]]
+        set estimate [expr { $tap_latency + $buffer_delay + $per_um * $distance }]
+        set cost [expr { abs($estimate - $mean) + 0.1 * $distance }]
+        if { $best == "" || $cost < $best_cost } {
+          set best $candidate
+          set best_cost $cost
+          set best_estimate $estimate
+        }
+      }
+      if { $best == "" } {
+        continue
+      }
+      set new_feed [[$best findITerm Y] getNet]
+      set new_error [expr { $best_estimate - $mean }]
+      if { $new_feed == $feed || abs($new_error) >= abs($error) - 5.0 } {
+        continue
+      }
+      $input disconnect
+      $input connect $new_feed
+      incr moved
+      puts [format "cts: %s's registers %+.1f ps from the mean, hung on %s (expected %+.1f ps)" \
+        [$buffer getName] $error [$best getName] $new_error]
+    }
+  }
+  puts "cts: round $round of port register balancing moved $moved groups"
+  if { $moved == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+if { $port_rounds > 0 } {
+  # The figures after the last round
+  set all {}
+  set latency_of [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if { $clock == "clk" } {
+      dict for {pin corners} $pins {
+        set latency [expr { 1e12 * [slow_seconds $corners] }]
+        dict set latency_of [db_pin_name $pin] $latency
+        lappend all $latency
+      }
+    }
+  }
+  if { [llength $all] > 0 } {
+    set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
+    set over 0
+    set worst 0.0
+    set worst_pin ""
+    dict for {pin_name iterm} [port_register_clock_pins clk] {
+      if { [dict exists $latency_of $pin_name] } {
+        set error [expr { [dict get $latency_of $pin_name] - $mean }]
+        if { abs($error) > 47.0 } {
+          incr over
+        }
+        if { abs($error) > abs($worst) } {
+          set worst $error
+          set worst_pin $pin_name
+        }
+      }
+    }
+    puts [format "cts: port registers after balancing: worst %+.1f ps (%s), %d over 47 ps, mean %.1f ps" \
+      $worst $worst_pin $over $mean]
+  }
+}
+
 report_worst_slack -min -digits 1
 puts "cts: [sta::endpoint_violation_count min] hold endpoints violated before repair"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
