@@ -76,7 +76,11 @@ Run                         Cycles  Result   Time
 seg_bank                    1,004   PASS     42 s
 seg_edit                    645     PASS     10 s
 seg_top                     1,963   PASS     158 s
+seg_top, ninth top run      2,078   PASS     62 s
 ==========================  ======  =======  ======
+
+The last row is the ninth top run's stitched netlist (RTL at ``bca4117``), simulated again: chains 40 to 46 hold 1,565 or 1,566 flops each and chain 47 holds 96, and all eight pass with 0 mismatches in 512 bits.
+The partitions' rows are from their earlier builds; their stitched netlists on ``bca4117`` were not simulated again.
 
 The check was run on bad inputs too, and each of them fails:
 
