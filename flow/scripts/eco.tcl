@@ -10,6 +10,11 @@ set_propagated_clock [all_clocks]
 set_flow_dont_use
 set block [ord::get_db_block]
 
+# The DRC deck's V6 spacing (45 nm) for the router, as in the routing stage
+foreach rule [[[ord::get_db_tech] findLayer V6] getTechLayerCutSpacingTableDefRules] {
+  $rule setDefault [ord::microns_to_dbu 0.045]
+}
+
 # Let repair see the scan enable and the test mode
 # The functional constraints hold both constant, so earlier repair left their
 # nets (one load on every scan flop) unbuffered; sign-off checks their slew in
@@ -104,10 +109,316 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair on the incremental global route
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+
+# Bring the top's port registers back to the mean on the routed clock
+# The clock-tree stage balances them on placement estimates; routing then put
+# the clock 56 ps later on average and unevenly (the west column 82 ps, the
+# middle 40 ps, ninth top run), and sign-off found 163 of 931 port registers
+# more than 47.1 ps from the mean (u_merge/eg_payload[409] 112 ps after it).
+# Here the latencies are those of the extracted parasitics. Port registers more
+# than 30 ps from the mean of clk's registers, and not behind a clock gate,
+# move in groups, one for each net that clocks them:
+# - a group on a port buffer of the clock-tree stage (port_clkbuf_*) hangs
+#   that buffer on another tap of the tree: the tap's latency, the wire to the
+#   buffer at the delay per um that its present input wire shows, and the
+#   buffer and its own net as measured;
+# - another group gets a new buffer at its centre, hung on the tap whose
+#   latency, plus the buffer (25 ps) and its wire (0.4 ps per um), comes
+#   nearest the mean.
+# Each move charges 0.2 ps per um against long branches and 10 ps for each
+# load that the pass has already hung on the same tap, and must gain 10 ps.
+# One pass, on the parasitics as extracted; the nets whose pins change are
+# routed with the others below.
+proc eco_slow_latency { pin_name } {
+  set pins [get_pins -quiet $pin_name]
+  if { [llength $pins] == 0 } {
+    return ""
+  }
+  set times [::clock_arrival::at_vertex [lindex [[lindex $pins 0] vertices] 0] rise]
+  dict for {clock corners} $times {
+    dict for {corner seconds} $corners {
+      if { [string match slow* $corner] || [dict size $corners] == 1 } {
+        return [expr { 1e12 * $seconds }]
+      }
+    }
+  }
+  return ""
+}
+
+proc eco_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc eco_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The buffers of clk's tree, as taps: every buffer reached from the clock's
+# port through buffers and clock gates' outputs are left out
+proc eco_clock_taps { root_net } {
+  set taps {}
+  set todo [list $root_net]
+  set seen [dict create]
+  while { [llength $todo] > 0 } {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+           || [dict exists $seen [$inst getName]] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set out_net [[$inst findITerm Y] getNet]
+      if { $out_net == "NULL" } {
+        continue
+      }
+      # Macro and port clock buffers drive one load each and are no taps
+      if { ![string match macro_clkbuf* [$inst getName]] && ![string match port_clkbuf* [$inst getName]] } {
+        set latency [eco_slow_latency [$inst getName]/Y]
+        if { $latency != "" } {
+          lappend taps [list $inst $latency {*}[eco_center $inst]]
+        }
+      }
+      lappend todo $out_net
+    }
+  }
+  return $taps
+}
+
+# Loads that this pass has added to a tap: each costs 10 ps in the choice, so
+# that the moved groups spread over taps of like latency instead of loading one
+# upper net of the tree, which would delay every register below it
+set ::eco_tap_loads [dict create]
+proc tap_added { name } {
+  if { [dict exists $::eco_tap_loads $name] } {
+    return [dict get $::eco_tap_loads $name]
+  }
+  return 0
+}
+
+proc eco_gated { iterm } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
+    set driver [eco_net_driver $net]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [string match ICG* $master] } {
+      return 1
+    }
+    set iterm [[$driver getInst] findITerm A]
+    if { $iterm == "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+set eco_rewired [dict create]
+if { $level == "seg_top" } {
+  # Port registers as the functional mode times them, with the test ports held
+  foreach port {scan_en test_mode} {
+    set_case_analysis 0 [get_ports $port]
+  }
+  set latency_of [dict create]
+  set all {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if { $clock != "clk" } {
+      continue
+    }
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        if { [string match slow* $corner] } {
+          set iterm [sta::sta_to_db_pin $pin]
+          if { $iterm != "NULL" } {
+            dict set latency_of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr { 1e12 * $seconds }]
+            lappend all [expr { 1e12 * $seconds }]
+          }
+        }
+      }
+    }
+  }
+  if { [llength $all] == 0 } {
+    error "eco: no register latencies of clk to balance the port registers against"
+  }
+  set mean [expr { [tcl::mathop::+ {*}$all] / [llength $all] }]
+  # The port registers: startpoints of paths to outputs, endpoints of paths
+  # from inputs
+  set ends {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    lappend ends [get_property $path startpoint]
+  }
+  set port_clocks [dict create]
+  foreach pin $ends {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set clock_iterm [[$iterm getInst] findITerm CLK]
+    if { $clock_iterm != "NULL" && [$clock_iterm getNet] != "NULL" } {
+      dict set port_clocks [[$iterm getInst] getName]/CLK $clock_iterm
+    }
+  }
+  set groups [dict create]
+  set over 0
+  set worst 0.0
+  dict for {name iterm} $port_clocks {
+    if { ![dict exists $latency_of $name] } {
+      continue
+    }
+    set error [expr { [dict get $latency_of $name] - $mean }]
+    if { abs($error) > 47.0 } {
+      incr over
+    }
+    if { abs($error) > abs($worst) } {
+      set worst $error
+    }
+    if { abs($error) <= 30.0 || [eco_gated $iterm] } {
+      continue
+    }
+    dict lappend groups [list [[$iterm getNet] getName] [expr { $error > 0 }]] [list $iterm $error]
+  }
+  puts [format "eco: %d port registers of clk on the routed clock, mean %.1f ps, worst %+.1f ps, %d over 47 ps, %d groups to move" \
+    [dict size $port_clocks] $mean $worst $over [dict size $groups]]
+  set root_net [$block findNet [get_name [lindex [get_property [get_clocks clk] sources] 0]]]
+  set taps [eco_clock_taps $root_net]
+  set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set index 0
+  dict for {key members} $groups {
+    set net [$block findNet [lindex $key 0]]
+    set errors [lmap member $members { lindex $member 1 }]
+    set group_error [expr { [tcl::mathop::+ {*}$errors] / [llength $errors] }]
+    set group_latency [expr { $mean + $group_error }]
+    set driver [eco_net_driver $net]
+    set driver_inst [$driver getInst]
+    if { [string match port_clkbuf* [$driver_inst getName]] && [llength $members] == [llength [$net getITerms]] - 1 } {
+      # Hang the port buffer on another tap
+      set input [$driver_inst findITerm A]
+      set feed [$input getNet]
+      set feed_driver [eco_net_driver $feed]
+      set input_latency [eco_slow_latency [$driver_inst getName]/A]
+      set feed_latency [eco_slow_latency [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]
+      if { $input_latency == "" || $feed_latency == "" } {
+        continue
+      }
+      lassign [eco_center $driver_inst] x y
+      lassign [eco_center [$feed_driver getInst]] fx fy
+      set old_distance [microns [expr { abs($fx - $x) + abs($fy - $y) }]]
+      set per_um [expr { $old_distance > 10.0 ? max(0.1, ($input_latency - $feed_latency) / $old_distance) : 0.4 }]
+      set stage [expr { $group_latency - $input_latency }]
+      set best ""
+      set best_cost 0
+      set best_estimate 0
+      foreach tap $taps {
+        lassign $tap candidate latency cx cy
+        set distance [microns [expr { abs($cx - $x) + abs($cy - $y) }]]
+        set estimate [expr { $latency + $per_um * $distance + $stage }]
+        set cost [expr { abs($estimate - $mean) + 0.2 * $distance + 10.0 * [tap_added [$candidate getName]] }]
+        if { $best == "" || $cost < $best_cost } {
+          set best $candidate
+          set best_cost $cost
+          set best_estimate $estimate
+        }
+      }
+      if { $best == "" } {
+        continue
+      }
+      set new_feed [[$best findITerm Y] getNet]
+      if { $new_feed == $feed || abs($best_estimate - $mean) >= abs($group_error) - 10.0 } {
+        continue
+      }
+      $input disconnect
+      $input connect $new_feed
+      dict incr ::eco_tap_loads [$best getName]
+      dict set eco_rewired [$feed getName] $feed
+      dict set eco_rewired [$new_feed getName] $new_feed
+      puts [format "eco: %s's %d registers %+.1f ps from the mean, hung on %s (expected %+.1f ps)" \
+        [$driver_inst getName] [llength $members] $group_error [$best getName] [expr { $best_estimate - $mean }]]
+    } else {
+      # A buffer of its own for the group
+      set sx 0
+      set sy 0
+      foreach member $members {
+        lassign [eco_center [[lindex $member 0] getInst]] mx my
+        incr sx $mx
+        incr sy $my
+      }
+      set x [expr { $sx / [llength $members] }]
+      set y [expr { $sy / [llength $members] }]
+      set best ""
+      set best_cost 0
+      set best_estimate 0
+      foreach tap $taps {
+        lassign $tap candidate latency cx cy
+        set distance [microns [expr { abs($cx - $x) + abs($cy - $y) }]]
+        set estimate [expr { $latency + 25.0 + 0.4 * $distance }]
+        set cost [expr { abs($estimate - $mean) + 0.2 * $distance + 10.0 * [tap_added [$candidate getName]] }]
+        if { $best == "" || $cost < $best_cost } {
+          set best $candidate
+          set best_cost $cost
+          set best_estimate $estimate
+        }
+      }
+      if { $best == "" || abs($best_estimate - $mean) >= abs($group_error) - 10.0 } {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $buffer_master eco_port_clkbuf_$index]
+      set new_net [odb::dbNet_create $block eco_port_clknet_$index]
+      $new_net setSigType CLOCK
+      set feed [[$best findITerm Y] getNet]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $new_net
+      dict incr ::eco_tap_loads [$best getName]
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set eco_rewired [$net getName] $net
+      dict set eco_rewired [$feed getName] $feed
+      puts [format "eco: %d port registers on %s %+.1f ps from the mean, on eco_port_clkbuf_%d after %s (expected %+.1f ps)" \
+        [llength $members] [$net getName] $group_error $index [$best getName] [expr { $best_estimate - $mean }]]
+      incr index
+    }
+  }
+  puts "eco: [dict size $eco_rewired] clock nets rewired for the port registers"
+  foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+# Repair on the incremental global route
+# At the top, repair times the unchanged nets on their extracted parasitics,
+# the clock among them, and the nets that it changes without wires (EST-0027):
+# the global route's estimate of every net has no route for the clock nets
+# rewired above (EST-0005), and a global route of its own for them before the
+# repairs left a signal net that the estimate could not build (RSZ-0074).
+if { $level != "seg_top" } {
+  estimate_parasitics -global_routing
+}
 # Slew and capacitance are repaired with 20% of margin: the incremental global
 # route reads slews about 10% below the final extraction, and the bank's
 # sram_addr[4] net, repaired to 288 ps here with 10%, came out at 320.05 ps
@@ -184,18 +495,27 @@ foreach bterm [$block getBTerms] {
   puts "eco: port [$bterm getName] buffered"
 }
 
-# Legalize the new cells only
+# Legalize the new and resized cells only
+# At the top, every cell that keeps its place and its master is locked. A
+# resized cell stays free: it may have grown into its neighbour, and locked it
+# would stay there. Up to the ninth top run every old cell was locked, resized
+# ones too, and the router's first round on the ECO found over two million
+# markers. The partitions, signed off with every old cell locked, keep that.
+set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [$inst getPlacementStatus] == "PLACED"
+       && ($level != "seg_top" || [dict get $before $name] == [list {*}[$inst getLocation] [[$inst getMaster] getName]]) } {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement -max_displacement {100 40}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before [$inst getName]] } {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+# Overlapping or unplaced cells would leave the router shorts it cannot mend
+check_placement -verbose
 
 # Reroute every net of a new, moved or resized cell, and of its neighbours
 # A new cell can take the only access point of a neighbour's pin, and the
@@ -218,16 +538,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend bins "[expr { [$box xMin] / $bin_size }] [expr { [$box yMin] / $bin_size }]" $inst
 }
-# At the top, only the cells beside a changed one in its own row: the 1 um
-# halo of the partitions touched 32,172 neighbours of 5,096 changed cells in
-# the eighth top run, and the router's first round on the 45,355 nets that
-# they left without wires did not converge
 set halo [ord::microns_to_dbu 1.0]
 set halo_y $halo
-if { $level == "seg_top" } {
-  set halo [ord::microns_to_dbu 0.054]
-  set halo_y -1
-}
 set neighbours [dict create]
 foreach inst $changed {
   set box [$inst getBBox]
@@ -267,6 +579,10 @@ foreach inst [concat $changed [dict values $neighbours]] {
   }
 }
 puts "eco: [llength $changed] cells new, moved or resized, [dict size $neighbours] cells beside them"
+# The clock nets whose pins the port register balancing changed
+dict for {name net} $eco_rewired {
+  dict set touched $name $net
+}
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] == "NULL" } {
     dict set touched [$net getName] $net
@@ -284,6 +600,20 @@ if { [file exists $build/route_drc.rpt] } {
     }
   }
 }
+# At the top, every net is routed again from the incremental global route's
+# guides. Rerouting only the changed cells' nets and their neighbours' did not
+# converge there: with a 1 um halo (45,355 nets, eighth top run), with the
+# abutting cells of the same row (12,501 nets, ninth top run), and with the
+# resized cells left free to move (12,475 nets), the router's first round
+# passed 500,000 markers at a fifth of the die. Its cause was not found. The
+# whole routing stage from global routing took 35 minutes on 14 threads.
+if { $level == "seg_top" } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -293,7 +623,14 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion
 connect_supplies
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 30 -verbose 1
+# A first pass may bound the rounds (DROUTE_END_ITER), as in the routing stage;
+# its run record then says so
+set end_iteration 30
+if { [info exists ::env(DROUTE_END_ITER)] } {
+  set end_iteration $::env(DROUTE_END_ITER)
+  puts "eco: detailed routing bounded to $end_iteration rounds by DROUTE_END_ITER"
+}
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $end_iteration -drc_report_iter_step 1 -verbose 1
 
 # Fill again, as the routing stage does
 set fillers {}
