@@ -165,7 +165,7 @@ build/$(1)/final.odb: build/$(1)/eco.sum
 
 # GDS: the routed DEF merged with the cells' layouts; the kit's SRAM views have no layout
 build/$(1)/gds.sum: build/$(1)/final.odb flow-force
-	$$(call flow_fingerprint,build/$(1)/final.odb build/$(1)/final.def $$(foreach p,$($(1)_PARTITIONS),build/$(p)/final.gds),)
+	$$(call flow_fingerprint,build/$(1)/final.odb build/$(1)/final.def $$(foreach p,$($(1)_PARTITIONS),build/$$(p)/final.gds),)
 
 build/$(1)/final.gds: build/$(1)/gds.sum
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
