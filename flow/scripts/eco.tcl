@@ -442,7 +442,13 @@ if { [llength $hold_cells] > 0 } {
 # bank's worst hold 7.8 ps below the flow's figure after an ECO with 5 ps
 # (-2.8 ps on a scan shift path, at the flow's commit 8b90252)
 set hold_margin [expr { $level == "seg_top" ? 5 : 10 }]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
+# At the top, hold repair keeps every setup slack, as in the clock-tree and
+# global-route stages: with setup violations allowed, the ECO on the ninth
+# run's routed database went from -59.2 ps after setup repair to -226.6 ps on
+# the final extraction, six HB4xp67 cells on the worst path (the context
+# unit's dest to hq_bytes). Hold misses that it leaves stay listed.
+set hold_setup [expr { $level == "seg_top" ? {} : {-allow_setup_violations} }]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_setup -max_buffer_percent 20
 if { [llength $hold_cells] > 0 } {
   set_dont_use $hold_cells
 }
