@@ -378,6 +378,10 @@ report_slack cts
 # 23 ps late.
 set macro_rounds [expr { $level == "seg_top" ? 2 : 0 }]
 for { set round 0 } { $round < $macro_rounds } { incr round } {
+  # Arrivals are read from the timing graph, which a new estimate of the
+  # parasitics leaves stale until the next timing update: up to the ninth top
+  # run every macro clock pin read "no clock arrival" after the first round
+  sta::worst_slack_cmd max
   set taps {}
   foreach candidate [tree_buffers $root_net_name] {
     set latency [slow_latency [$candidate getName]/Y]
@@ -450,6 +454,7 @@ for { set round 0 } { $round < $macro_rounds } { incr round } {
   estimate_parasitics -placement
 }
 
+sta::worst_slack_cmd max
 foreach entry $hung {
   lassign $entry pin_name target buffer
   set latency [slow_latency $pin_name]
