@@ -221,6 +221,16 @@ Area is the core (die for the top) of the floorplan the run used.
      - 1,055
      - 61
      - die 465.6 x 301.3
+   * - ``seg_top_route.rst``, ECO trial 2 on the ninth run
+     - seg_top
+     - ``bca4117``
+     - the ninth run's routed database through the ECO stage at ``f82be67`` (every net routed again, ten rounds), whole sign-off run (OPEN); not kept
+     - -1,139 (sign-off, SS)
+     - -470.5 (sign-off, SS)
+     - -580 ps (sign-off, SS), -502.6 ps (FF)
+     - not counted
+     - 887
+     - die 465.6 x 301.3
    * - ``signoff.rst``, both partitions rebuilt, recorded
      - seg_edit
      - ``eeed4f4``

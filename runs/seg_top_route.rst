@@ -443,3 +443,35 @@ Two trials of the tree builder's options were run on the ninth run's stitched da
      - -498.3 ps, 6,689
 
 Neither option is a fix: the first changes nothing, and the second removes the delay chains but leaves the gated branches further from the free tree, which the stage's own passes cannot bring back.
+
+ECO trials on the ninth run's routed database
+---------------------------------------------
+
+The ECO stage was run again on the ninth run's routed database, in scratch folders with the stage's script at the commits named below (``flow/scripts/run_stage.sh``, 12 threads, ``DROUTE_END_ITER=10``); none of them is the build's final layout, which stays the ninth run's routed database with the ECO skipped.
+
+Measured on the ninth run before the trials (a scratch session reading ``cts.odb`` with the stage's placement estimate, and ``final.odb`` with its extraction): the top's 10,964 ``clk`` registers had a mean latency of 736.2 ps (one standard deviation 31.5 ps) after the tree and 792.5 ps (47.8 ps) once routed; routing added 56.2 ps on average, 82 ps in the west strip and 40 to 55 ps in the east column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What changed in the stage
+     - Outcome
+   * - 1 (before ``f82be67``)
+     - resized cells left free to move in legalization (they had been locked in place), placement checked before routing, the deck's V6 spacing for the router; the changed cells' nets and their row neighbours rerouted (12,475 nets)
+     - the same legalization as before (3,672 cells, at most 77.3 um), no overlap; the first round of detailed routing reached 518,104 markers at 20% and was stopped: locked resized cells were not the cause
+   * - 2 (``f82be67``)
+     - in addition: every net routed again from the incremental global route's guides; port registers more than 30 ps from the mean moved in 58 groups, 47 on new buffers and 11 by their port buffers hung again, on taps of the tree (91 clock nets rewired), on the extracted clock; repair on the extracted parasitics, with no estimate for the nets that it changes (EST-0027)
+     - slew repair 1,040 buffers in 960 nets; setup -198.5 ps to -59.2 ps on the repair's estimate; hold repair 2,154 buffers (-118.8 ps to +5.0 ps) with setup violations allowed; 577 ties for the tie-low net; the incremental global route of all 79,815 nets took about 50 minutes on one thread; detailed routing 36,892, 7,172, 5,737, 1,417, 1,065, 1,039, 1,020, 965, 961, 924 and 887 markers after rounds 0 to 10 (54 minutes), all 887 at x 180 to 220 um, y 120 to 180 um, where the channels cross and ``u_join_west`` (551 cells) sits; 109 minutes in all; the stage's own figure -226.6 ps, hold +5.0 ps
+   * - 3 (``8da5fbc``)
+     - trial 2 without the port register pass, with repair on the global route's estimate again, hold repair keeping setup slack (``25fc560``)
+     - running when this record was written; no figure
+
+Trial 2 is the first ECO at the top whose detailed routing converged, which settles how the stage routes: every net again from the guides.
+Everything else about it was worse than the ninth run without an ECO. Sign-off read setup -1,139 ps, hold -580 ps, port skew 574.2 ps, 712 pins over the slew limit and 48 LVS shorts (``runs/signoff.rst``); flat timing (``make flat-timing`` on it) read -1,175.7 ps of setup at SS and -502.5 ps of hold at FF, with the top's registers from 678.5 to 1,468.1 ps.
+Two causes were read from its reports:
+
+* The port register pass hung 47 new buffers, and 11 of the clock-tree stage's port buffers again, on taps of the tree, several on one upper net (``clknet_4_4_0_clk_regs`` went from 6 pins to 10, ``clknet_3_2_1_clk_regs`` from 4 to 5 with 32 um more span), and every register below them came later: ``u_regs/rsp_rdata[26]``, on the same chain of tree buffers as before, went from 980 ps to 1,468 ps. The registers' latency spread went from 47.8 ps to 114.6 ps (one standard deviation).
+* Repair ran on the extracted parasitics and gave the nets it changed no wires (EST-0027), so slew repair drove long nets with small buffers: ``wire16181`` (BUFx2) came out at 119 fF and its net's next buffer at 1,014 ps, on the worst path (``u_segmenter/wr_data[213]`` to ``u_bank3``).
+
+The stage now keeps neither (``8da5fbc``), and hold repair at the top keeps setup slack (``25fc560``), since trial 2's hold buffers took its worst path from -59.2 ps after setup repair to -226.6 ps on the stage's own extraction.

@@ -341,3 +341,42 @@ Both rows are removed, and the other rows of ``signoff/pending`` now carry this 
 The grid's via arrays no longer break V6 spacing (3,830 on the seventh run), and the DRC and LVS items left sit at the routing markers where the channels cross.
 The electrical item is one tie-low net of the merge with 552 loads (551 of the 1,216 pins) and the rest of the nets that an ECO would repair; the hold misses sit between neighbours of the merge's scan chains and across the partitions' edges into the merge, and the port skew shows the egress registers 112 ps after the mean once routed, although the clock-tree stage left none over 47 ps on its placement estimate.
 The ir item is the tool's block model (design review R-21); the project's own check (``make ir-top``) passes on this run at 1.52%, and ``make ir-total`` at 1.93% with a partition's own drop.
+
+Top, ECO trial on the ninth run
+-------------------------------
+
+``signoff run signoff/seg_top.toml -j 12 --out build/signoff/seg_top`` on the second ECO trial of ``runs/seg_top_route.rst`` (the ninth run's routed database through the ECO stage at ``f82be67``: port registers moved on the extracted clock, repair on extracted parasitics, every net routed again, 887 routing markers), with the ninth run's pending rows. The tool's own lines, shortened where marked::
+
+    OPEN  size         1 of 2 items passed, 30 s
+    PASS  placement, bench, structure, design, crossings, coverage, equiv, gatesim, mutants, power, grid, parasitics, corners, exceptions, constrained, sdc, macros
+    OPEN  electrical   1 of 13 items passed, 785 s
+            fail slew/func/SS: 712 pins over; worst wire2037/A 2.514 ns (at most 0.32), wire2850/A 2.467 ns (at most 0.32)
+            fail capacitance/func/SS: 23 pins over; worst wire16180/Y 122.5 fF (at most 92.16), wire16150/Y 120.7 fF (at most 92.16)
+            (the same items in shift mode and at TT and FF)
+    OPEN  slack        24 of 36 items passed, 791 s
+            fail setup/func/SS: -1.139 ns (at least 0), u_segmenter/wr_data[213]$_DFF_P_/QN to u_bank3/wr_data[213]; 2552 of 25040 endpoints miss, by 470.5 ns in all
+            fail output_setup/func/SS: -0.36695 ns (at least 0), u_ingress/accept_q$_DFF_P_/QN to in_ready; 22 of 698 endpoints miss, by 2.333 ns in all
+            fail hold/func/SS: -0.57966 ns (at least 0), u_segmenter/c1_crc_high[28]$_DFFE_PN_/QN to u_segmenter/wr_crc[28]$_DFF_P_/D; 871 of 25040 endpoints miss, by 249.7 ns in all
+            fail hold/func/FF: -0.50255 ns (at least 0), u_regs/answer_data[21]$_SDFF_PP0_/QN to u_regs/rsp_rdata[21]$_SDFFE_PP0P_/D; 1460 of 25040 endpoints miss, by 246.5 ns in all
+            (and the same at TT, and hold in shift mode)
+    OPEN  lvs          6 of 7 items passed, 1328 s
+            fail shorts: 48 shorts: clknet_3_1_0_clk_regs to merge_data[120] to merge_data[122] to merge_data[131], merge_crc[12] to rsp_data[69], ... and 43 more
+    OPEN  clocks       9 of 16 items passed, 1428 s
+            fail port_skew/func/SS/clk: 0.5742 ns (at most 0.047059), u_ingress/port_beat[216]$_DFF_P_/CLK at 1.398, mean 0.824; 127 of 931 port registers over
+            fail slew/func/TT: 105.28 ps (at most 60), u_sched/u_context/rd_valid[2]$_SDFF_PP0_/CLK; 2 of 11054 pins over
+            (port skew at TT and FF and in shift mode, clock slew in shift mode)
+    OPEN  ir           0 of 2 items passed, 1760 s
+            fail drop/VSS: 4.2383 % (at most 2.5), 29.7 mV at u_bank2 (111.444, 72.904)
+            fail drop/VDD: 4.2571 % (at most 2.5), 29.8 mV at u_bank0 (111.636, 228.42)
+    OPEN  routing      4 of 29 items passed, 2163 s
+            (the router's 887 markers in 25 rule and layer items, V6 cut shorts among them)
+    PASS  rtl          7 of 7 items passed, 2418 s
+
+    OPEN  drc          3 of 8 items passed, 3000 s
+            fail rule/M5.S.2: 6, M6.S.2: 12, M7.S.2: 16, V4.S.1-2-3: 2, V6.S.1-2-3: 25, all near x 194 to 198 um, y 143 to 147 um
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN seg_top (not signed off): 21 passed; open: size, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 50 minutes beside the next ECO trial. Every failure fell under a pending row, so the verdict is OPEN.
+The tie-low net is gone from the electrical items (the stage's 577 ties), but the trial is worse than the ninth run on every other open check, for the two causes that ``runs/seg_top_route.rst`` gives (new clock buffers on upper nets of the tree, repair blind to the wires of the nets it changed). The build's top layout is the ninth run's again, and the pending rows stand for it.
+The ir check, tried again with signoff 1.6d, reads the same 4.26% and 4.24% as on the ninth run.

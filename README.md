@@ -12,6 +12,7 @@ The documents in `doc/` are the design specification, the interface (every port 
 ## Targets and results
 
 Layout figures are from the ninth top run (RTL at `bca4117`, flow at `4cc1b05`, detailed routing to 61 markers in six rounds, no ECO) and from both partitions rebuilt by the same flow on the same RTL, and bench figures from `bca4117`, unless the row names another run.
+The flow has changed since at the top only (the ECO stage at `f82be67`, `25fc560` and `8da5fbc`, the clock-tree stage's macro pass at `114d20f`); no top run has gone through those changes end to end, and an ECO trial on the ninth run's routed database was set aside (below).
 Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty and ideal clocks, so it is not a sign-off figure; sign-off figures say so.
 
 | Target | Specification | Measured | Run |
@@ -32,14 +33,14 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Plain channels | at most 12 um | 11.88 um | floorplan check |
 | SLVT share | at most 32% | 3.9% of the routed top's cells (ninth run), 0.1% in the routed edit partition, 0.2% in the routed bank | `make slvt-share` |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); seg_top by the project's own check (`make ir-top`, blocks fed along their pins) **1.52%** on the ninth run, and 1.93% with a partition's own drop (`make ir-total`); sign-off's ir check, whose block model feeds each partition at its pins' midpoints (design review R-21), reads 4.26% VDD and 4.24% VSS | `runs/signoff.rst` |
-| Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level on the runs that `runs/scan.rst` names (not run again on the ninth top run) | `runs/scan.rst` |
+| Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level on the runs that `runs/scan.rst` names, the top's eight chains again on the ninth top run's stitched netlist (2,078 cycles, 0 mismatches) | `runs/scan.rst` |
 | Testbench | every run passes, under 40 s | 12 runs pass in 1.7 s of run time (`make bench` at `bca4117`, both rates 99.9% or more); gate-level runs of the routed partitions and of the ninth top run pass in sign-off | `make bench` |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.3% (top), 100% (bank), 100% (edit), sign-off's runs on `bca4117` | `signoff run ... --only coverage` |
 | Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 29 of 30 and 20 of 20; seg_bank 29 of 30 and 18 of 20; seg_edit 29 of 30 and 19 of 20 (sign-off's runs on `bca4117`) | `signoff run ... --only bench,mutants` |
 
 ## What is closed and what is open
 
-The design is not signed off as a whole. Both partitions pass sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`), again on the RTL at `bca4117`, which their designs include. The top's ninth run reached GDS with 61 routing markers left and no ECO, and its whole sign-off run says SIGNOFF FAIL only because the rtl and levels checks now pass under their old pending rows (since removed); size, routing, ir, drc, lvs, slack, clocks, electrical and record stay open, each under its row in `signoff/pending` (`runs/signoff.rst`).
+The design is not signed off as a whole. Both partitions pass sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`), again on the RTL at `bca4117`, which their designs include. The top's ninth run reached GDS with 61 routing markers left and no ECO, and its whole sign-off run says SIGNOFF FAIL only because the rtl and levels checks now pass under their old pending rows (since removed); size, routing, ir, drc, lvs, slack, clocks, electrical and record stay open, each under its row in `signoff/pending` (`runs/signoff.rst`). An ECO trial on that routed database routed to 887 markers and signed off OPEN, but worse than the ninth run on slack, clocks, electrical, LVS, DRC and routing, so it was not kept (`runs/seg_top_route.rst`).
 
 RTL freeze: the RTL is frozen at `bca4117`. Placed setup of the top is -27.7 ps (within 5% of the period), and the paths that still miss after routing carry the top clock tree's skew and hold buffers (below), not RTL depth. Outlines from the ninth run: `seg_bank` 141.804 x 143.640 um, `seg_edit` 55.620 x 136.080 um, die 465.588 x 301.320 um (140,291.0 um2). The die's width follows the top's synthesized cell area, so it stays fixed only while the RTL does.
 
@@ -51,6 +52,7 @@ Closed:
 * Coverage and mutants (sign-off's own checks), which run in CI.
 * Constraints for `func` and `shift` at every level, sign-off configurations and one set of port budgets per partition type.
 * The flow from synthesis to GDS as the project's own Tcl stages: floorplan, power grid, placement, scan stitching, clock tree (macro clock pins hung on the register tree, SRAMs 60 ps early for their input hold, gated branches balanced in both directions, axi_clk's tree delayed to clk's latency by a trimmed chain, port registers moved to the mean), global and detailed routing, an ECO stage on the routed database, and GDS; partition views written from the routed database, one corner per session.
+* The clock-tree stage as now committed, run again on both partitions' stitched databases, writes byte-identical databases (the change acts at the top only).
 * Both partitions, rebuilt from the committed files and signed off on `bca4117`: the edit partition at setup +64.2 ps, hold +6.7 ps, 24.85 mW; the bank at setup +37.2 ps, hold +4.9 ps, 38.68 mW.
 * The top's netlist against its RTL: sign-off's rtl check pairs every register and finds no difference on the ninth run (64 of 36,437 compare points rest on 20,000 random cycles, not on a proof).
 * The top's grid: no V6 spacing error in the via arrays any more (3,830 on the seventh run), and the project's own IR check passes (1.52% at the top, 1.93% with a partition's own drop).
@@ -58,13 +60,14 @@ Closed:
 
 Open:
 
-* **Top clock tree:** the top's own registers spread from 662 to 980 ps at SS (flat timing, ninth run). The tree builder takes the 418 clock gates as the sinks of a macro tree of their own (CTS-0011: "clk" for macros, 418 sinks; "clk_regs" for the 4,302 free registers), builds a tree under each gate, and hangs the register tree's root behind eight delay buffers (about 240 ps) to match the gated branches, with more delay chains ahead of some gates; the stage's own gate balancing then moved 308, 274 and 256 of the gates in its three rounds without settling; the leaves in the east column come last; hold repair then put 7,000 buffers in, some of them on setup-critical paths. Sign-off's worst setup path (-198.5 ps, the credit unit's `match_dest[3]` to `match_counts[40]`) launches 140 ps after its gated capture register's clock and carries a 141 ps hold buffer. The port registers, balanced to the mean by the clock-tree stage on its placement estimate, came out 112 ps off after routing (R-22).
-* **Top timing and electrical, no ECO:** setup -198.5 ps at SS, outputs -128.3 ps, hold -88.2 ps at FF (1,311 endpoints, the worst between scan neighbours in the merge's egress registers and across the partitions' edges into the merge), and 1,216 pins over the slew limit, 551 of them on one tie-low net with 552 loads. The ECO stage now splits tie nets one tie a load and reroutes only the row neighbours of changed cells at the top (12,501 nets on the ninth run against 45,355 in the eighth), but its first round of detailed routing on the top still explodes (2,170,545 markers at half way, stopped), while the same incremental routing of 73 nets with nothing else changed runs clean; the cause is not traced, so the top has no ECO result.
+* **Top clock tree:** the top's own registers spread from 662 to 980 ps at SS (flat timing, ninth run); routing put them 56 ps later on average than the clock-tree stage's estimate, 82 ps in the west strip. The tree builder takes the 418 clock gates as the sinks of a macro tree of their own (CTS-0011: "clk" for macros, 418 sinks; "clk_regs" for the 4,302 free registers), builds a tree under each gate, and hangs the register tree's root behind eight delay buffers (about 240 ps) to match the gated branches, with more delay chains ahead of some gates; the stage's own gate balancing then moved 308, 274 and 256 of the gates in its three rounds without settling; the leaves in the east column come last; hold repair then put 7,000 buffers in, some of them on setup-critical paths. Sign-off's worst setup path (-198.5 ps, the credit unit's `match_dest[3]` to `match_counts[40]`) launches 140 ps after its gated capture register's clock and carries a 141 ps hold buffer. The port registers, balanced to the mean by the clock-tree stage on its placement estimate, came out 112 ps off after routing (R-22).
+* **Top timing and electrical, no ECO:** setup -198.5 ps at SS, outputs -128.3 ps, hold -88.2 ps at FF (1,311 endpoints, the worst between scan neighbours in the merge's egress registers and across the partitions' edges into the merge), and 1,216 pins over the slew limit, 551 of them on one tie-low net with 552 loads.
+* **Top ECO stage:** rerouting only the changed cells' nets and their neighbours on the routed top explodes in the router's first round whatever the neighbours' rule (the cause is not traced; leaving resized cells free to move was tried and was not it). Rerouting every net from the incremental global route's guides converges (887 markers after ten rounds, all where the channels cross, against 61 for the routing stage; 109 minutes, 50 of them in a one-thread incremental global route). The trial that did so also moved the port registers on the extracted clock and repaired without estimates for changed nets, and came out far worse: sign-off read setup -1,139 ps, hold -580 ps, port skew 574 ps, 48 LVS shorts. Both parts are out of the stage again (`8da5fbc`), and hold repair at the top now keeps setup slack (`25fc560`); the stage in this form was still running as a trial when these figures were written, so the top's layout remains the ninth run's routed database with the ECO skipped (`runs/seg_top_route.rst`, `runs/signoff.rst`).
 * **Top routing:** 61 markers after six bounded rounds, 44 of them where the channels between the banks cross and the banks' read data turn east; they are the 17 DRC markers and 13 LVS shorts left. Global routing left 1,055 overflowed edges at the west edge of `u_bank1` and `u_bank3`, where the read data cross the banks on M6.
 * **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles and reads 4.26% VDD and 4.24% VSS on the ninth run; this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`), which passes, stands in.
 * **Top size:** 54,368 cells at synthesis against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 465.6 x 301.3 um (1.55 to 1) against 1.2 to 1 (R-17, R-18).
-* **Partition clock pins:** after the constraints are read again in the clock-tree stage, the partitions' and the link SRAM's clock pins show no clock arrival, so the stage's second balancing pass cannot place them (the first left `u_bank0` and `u_bank2` 45 ps after their target); not traced yet.
+* **Partition clock pins:** the clock-tree stage's second balancing pass of the partitions' and the link SRAM's clock pins read no clock arrival because the timing graph was stale after a new parasitic estimate (traced on the ninth run's clock-tree database); the stage now updates timing first (`114d20f`), but no top run has used it yet, and the ninth run's `u_bank0` and `u_bank2` stand 45 ps after their target.
 * **Mutant survivors:** at the top, the sequence register file's read enable stuck high survives; every use of the data it reads is qualified by a valid bit, so it changes no port. In the bank, three mutants of the read-hazard flag (`address_hit` and `rd_hazard`) survive the top-level testbench, since the top never reads a cell that still waits in a write buffer; the bank's unit bench (`make units`) fails all three. In the edit partition, inverting bit 7 of the copy-list address after initialization moves every lookup and table access to the same other row, and a table-B write that also raises table A's write decode finds table A's enable low, since a copy-list access never meets a lookup; neither can change a port.
 * **Testbench weakness:** a drain that times out is reported as a note, not a failure; each run's end-of-test check (copies that never left, free blocks) still fails such a run.
 
