@@ -167,3 +167,5 @@ After hold repair, the stage also buffers every input port that reaches a cell o
    * - after the ECO stage (flow, global-route parasitics)
      - +35.0 ps
      - +5.2 ps
+
+Both partitions' clock-tree stages were run again with the clock-tree script at ``114d20f`` (by ``make``, after the script's fingerprint changed) and wrote byte-identical databases. The edit partition's ECO stage, run again with the ECO script at ``8da5fbc`` (5 threads, 594 s, no routing marker left, flow figures +67.9 ps setup and +10.2 ps hold), wrote the same netlist (``final.v`` identical) with routing that differs in detail (``final.odb`` and ``final.def`` differ); the signed-off layout was put back in the build, and its parasitics extracted again from it (the file's header carries its date, so it is never byte-identical). The bank's ECO rerun was stopped before it wrote anything.
