@@ -231,6 +231,16 @@ Area is the core (die for the top) of the floorplan the run used.
      - not counted
      - 887
      - die 465.6 x 301.3
+   * - ``seg_top_route.rst``, ECO trial 3 on the ninth run
+     - seg_top
+     - ``bca4117``
+     - the ninth run's routed database through the ECO stage at ``8da5fbc`` (every net routed again, ten rounds), flat timing; no sign-off run
+     - -130.7 (flat timing, SS)
+     - -29.7 (flat timing, SS)
+     - -38.6 ps (flat timing, FF)
+     - not counted
+     - 12
+     - die 465.6 x 301.3
    * - ``signoff.rst``, both partitions rebuilt, recorded
      - seg_edit
      - ``eeed4f4``

@@ -464,8 +464,8 @@ Measured on the ninth run before the trials (a scratch session reading ``cts.odb
      - in addition: every net routed again from the incremental global route's guides; port registers more than 30 ps from the mean moved in 58 groups, 47 on new buffers and 11 by their port buffers hung again, on taps of the tree (91 clock nets rewired), on the extracted clock; repair on the extracted parasitics, with no estimate for the nets that it changes (EST-0027)
      - slew repair 1,040 buffers in 960 nets; setup -198.5 ps to -59.2 ps on the repair's estimate; hold repair 2,154 buffers (-118.8 ps to +5.0 ps) with setup violations allowed; 577 ties for the tie-low net; the incremental global route of all 79,815 nets took about 50 minutes on one thread; detailed routing 36,892, 7,172, 5,737, 1,417, 1,065, 1,039, 1,020, 965, 961, 924 and 887 markers after rounds 0 to 10 (54 minutes), all 887 at x 180 to 220 um, y 120 to 180 um, where the channels cross and ``u_join_west`` (551 cells) sits; 109 minutes in all; the stage's own figure -226.6 ps, hold +5.0 ps
    * - 3 (``8da5fbc``)
-     - trial 2 without the port register pass, with repair on the global route's estimate again, hold repair keeping setup slack (``25fc560``)
-     - running when this record was written; no figure
+     - trial 2 without the port register pass, with repair on the global route's estimate again, hold repair keeping setup slack (``25fc560``); 8 threads
+     - slew repair 1,023 buffers in 675 nets; setup -213.8 ps to -115.8 ps on the repair's estimate; hold repair 1,318 buffers (-104.8 ps to -33.6 ps, RSZ-0064); 577 ties; 79,377 nets released; detailed routing 35,880, 7,677, 6,576, 1,135, 455, 216, 178, 128, 84, 32 and 12 markers after rounds 0 to 10; 105 minutes in all. Flat timing (``flow/scripts/flat_timing.tcl`` on this layout's netlist and parasitics with the partitions' final views, func mode): setup -130.7 ps at SS (748 endpoints, TNS -29.7 ns), hold -38.6 ps at FF (459 endpoints), the top's registers from 639.3 to 977.2 ps at SS; against the ninth run without an ECO, -198.5 ps, -88.1 ps and 61 markers. No sign-off run was made of it
 
 Trial 2 is the first ECO at the top whose detailed routing converged, which settles how the stage routes: every net again from the guides.
 Everything else about it was worse than the ninth run without an ECO. Sign-off read setup -1,139 ps, hold -580 ps, port skew 574.2 ps, 712 pins over the slew limit and 48 LVS shorts (``runs/signoff.rst``); flat timing (``make flat-timing`` on it) read -1,175.7 ps of setup at SS and -502.5 ps of hold at FF, with the top's registers from 678.5 to 1,468.1 ps.
@@ -475,3 +475,4 @@ Two causes were read from its reports:
 * Repair ran on the extracted parasitics and gave the nets it changed no wires (EST-0027), so slew repair drove long nets with small buffers: ``wire16181`` (BUFx2) came out at 119 fF and its net's next buffer at 1,014 ps, on the worst path (``u_segmenter/wr_data[213]`` to ``u_bank3``).
 
 The stage now keeps neither (``8da5fbc``), and hold repair at the top keeps setup slack (``25fc560``), since trial 2's hold buffers took its worst path from -59.2 ps after setup repair to -226.6 ps on the stage's own extraction.
+Trial 3 is the stage as committed, run on the ninth run's routed database: it is the first top ECO that routed to fewer markers than the routing stage left (12 against 61) and timed better than the layout it started from (flat timing -130.7 ps setup and -38.6 ps hold against -198.5 ps and -88.1 ps); it has not been through sign-off.

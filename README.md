@@ -62,7 +62,7 @@ Open:
 
 * **Top clock tree:** the top's own registers spread from 662 to 980 ps at SS (flat timing, ninth run); routing put them 56 ps later on average than the clock-tree stage's estimate, 82 ps in the west strip. The tree builder takes the 418 clock gates as the sinks of a macro tree of their own (CTS-0011: "clk" for macros, 418 sinks; "clk_regs" for the 4,302 free registers), builds a tree under each gate, and hangs the register tree's root behind eight delay buffers (about 240 ps) to match the gated branches, with more delay chains ahead of some gates; the stage's own gate balancing then moved 308, 274 and 256 of the gates in its three rounds without settling; the leaves in the east column come last; hold repair then put 7,000 buffers in, some of them on setup-critical paths. Sign-off's worst setup path (-198.5 ps, the credit unit's `match_dest[3]` to `match_counts[40]`) launches 140 ps after its gated capture register's clock and carries a 141 ps hold buffer. The port registers, balanced to the mean by the clock-tree stage on its placement estimate, came out 112 ps off after routing (R-22).
 * **Top timing and electrical, no ECO:** setup -198.5 ps at SS, outputs -128.3 ps, hold -88.2 ps at FF (1,311 endpoints, the worst between scan neighbours in the merge's egress registers and across the partitions' edges into the merge), and 1,216 pins over the slew limit, 551 of them on one tie-low net with 552 loads.
-* **Top ECO stage:** rerouting only the changed cells' nets and their neighbours on the routed top explodes in the router's first round whatever the neighbours' rule (the cause is not traced; leaving resized cells free to move was tried and was not it). Rerouting every net from the incremental global route's guides converges (887 markers after ten rounds, all where the channels cross, against 61 for the routing stage; 109 minutes, 50 of them in a one-thread incremental global route). The trial that did so also moved the port registers on the extracted clock and repaired without estimates for changed nets, and came out far worse: sign-off read setup -1,139 ps, hold -580 ps, port skew 574 ps, 48 LVS shorts. Both parts are out of the stage again (`8da5fbc`), and hold repair at the top now keeps setup slack (`25fc560`); the stage in this form was still running as a trial when these figures were written, so the top's layout remains the ninth run's routed database with the ECO skipped (`runs/seg_top_route.rst`, `runs/signoff.rst`). Since the clock-tree and ECO scripts changed after it, `make` redoes the top from its clock-tree stage.
+* **Top ECO stage:** rerouting only the changed cells' nets and their neighbours on the routed top explodes in the router's first round whatever the neighbours' rule (the cause is not traced; leaving resized cells free to move was tried and was not it). Rerouting every net from the incremental global route's guides converges (887 markers after ten rounds, all where the channels cross, against 61 for the routing stage; 109 minutes, 50 of them in a one-thread incremental global route). The trial that did so also moved the port registers on the extracted clock and repaired without estimates for changed nets, and came out far worse: sign-off read setup -1,139 ps, hold -580 ps, port skew 574 ps, 48 LVS shorts. Both parts are out of the stage again (`8da5fbc`), and hold repair at the top now keeps setup slack (`25fc560`). The stage in this form, run on the ninth run's routed database (trial 3), routed to 12 markers and reads setup -130.7 ps at SS and hold -38.6 ps at FF in flat timing (the ninth run without it: 61 markers, -198.5 ps, -88.1 ps), but it has not been through sign-off, so the signed figures above stay the ninth run's without an ECO (`runs/seg_top_route.rst`, `runs/signoff.rst`). Since the clock-tree and ECO scripts changed after it, `make` redoes the top from its clock-tree stage.
 * **Top routing:** 61 markers after six bounded rounds, 44 of them where the channels between the banks cross and the banks' read data turn east; they are the 17 DRC markers and 13 LVS shorts left; the ECO trial's 887 markers sat there too, where the read-data join `u_join_west` (551 cells) stands in the crossing. Global routing left 1,055 overflowed edges at the west edge of `u_bank1` and `u_bank3`, where the read data cross the banks on M6.
 * **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles and reads 4.26% VDD and 4.24% VSS on the ninth run; this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`), which passes, stands in.
 * **Top size:** 54,368 cells at synthesis against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
