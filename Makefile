@@ -5,7 +5,7 @@ LEVELS := seg_bank seg_edit seg_top
 NUM_THREADS ?= 4
 export NUM_THREADS
 
-.PHONY: all ci model units bench depth-sweep lock-check early signoff clean
+.PHONY: all ci model units bench depth-sweep lock-check early signoff handoff clean
 
 all: ci
 
@@ -37,6 +37,11 @@ signoff:
 	for check in flat-timing slvt-share ir-top ir-total copy-latency xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# Hand-off views of every level in build/handoff
+handoff:
+	$(MAKE) --no-print-directory -f flow/flow.mk NUM_THREADS=$(NUM_THREADS) \
+	  seg_bank-handoff seg_edit-handoff seg_top-handoff
 
 # Everything CI runs
 ci:

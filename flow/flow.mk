@@ -160,8 +160,21 @@ build/$(1)/route.odb: build/$(1)/detail_route.sum
 build/$(1)/eco.sum: build/$(1)/route.odb flow-force
 	$$(call flow_fingerprint,build/$(1)/route.odb build/$(1)/route.spef flow/scripts/eco.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
 
+ifeq ($(1),seg_top)
+# At the top the ECO stage's database is repaired again on sign-off's extraction
+build/$(1)/eco.odb: build/$(1)/eco.sum
+	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/eco.log flow/scripts/eco.tcl
+	for kind in odb def v spef; do mv build/$(1)/final.$$$$kind build/$(1)/eco.$$$$kind; done
+
+build/$(1)/timing_eco.sum: build/$(1)/eco.odb flow-force
+	$$(call flow_fingerprint,build/$(1)/eco.odb flow/scripts/timing_eco.tcl flow/scripts/extract.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
+
+build/$(1)/final.odb: build/$(1)/timing_eco.sum
+	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/timing_eco.log flow/scripts/timing_eco.tcl
+else
 build/$(1)/final.odb: build/$(1)/eco.sum
 	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/eco.log flow/scripts/eco.tcl
+endif
 
 # GDS: the routed DEF merged with the cells' layouts; the kit's SRAM views have no layout
 build/$(1)/gds.sum: build/$(1)/final.odb flow-force
@@ -181,12 +194,26 @@ build/$(1)/final.gds: build/$(1)/gds.sum
 	  -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/gds.log
 	mv build/$(1)/final.tmp.gds build/$(1)/final.gds
 
-.PHONY: $(1)-cts $(1)-global_route $(1)-detail_route $(1)-eco $(1)-gds
+.PHONY: $(1)-cts $(1)-global_route $(1)-detail_route $(1)-eco $(1)-timing_eco $(1)-gds
 $(1)-cts: build/$(1)/cts.odb
 $(1)-global_route: build/$(1)/global_route.odb
 $(1)-detail_route: build/$(1)/route.odb
-$(1)-eco: build/$(1)/final.odb
+$(1)-eco: build/$(1)/$(if $(filter seg_top,$(1)),eco,final).odb
+$(1)-timing_eco: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
+
+# Hand-off views of the level: GDS, LEF, Liberty at each corner, netlist,
+# parasitics extracted with via resistance, and the constraints of both modes
+.PHONY: $(1)-handoff
+$(1)-handoff: build/$(1)/final.gds build/$(1)/$(1).lef
+	@mkdir -p build/handoff/$(1)
+	$$(call flow_stage_env,$(1)) OUT=build/handoff/$(1)/$(1).spef \
+	  flow/scripts/run_stage.sh build/$(1)/handoff_spef.log flow/scripts/handoff_spef.tcl
+	cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds
+	cp build/$(1)/final.v build/handoff/$(1)/$(1).v
+	cp build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typ.lib build/$(1)/$(1)_fast.lib build/handoff/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc build/handoff/$(1)/
+	@ls build/handoff/$(1)
 
 # Clock latency of every register on the clock-tree stage's estimate, on the
 # global route's parasitics and extracted, and how far each estimate missed
