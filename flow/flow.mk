@@ -203,13 +203,12 @@ $(1)-timing_eco: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 
 # Hand-off views of the level: GDS, LEF, Liberty at each corner, netlist,
-# parasitics extracted with via resistance, and the constraints of both modes
+# extracted parasitics, and the constraints of both modes
 .PHONY: $(1)-handoff
 $(1)-handoff: build/$(1)/final.gds build/$(1)/$(1).lef
 	@mkdir -p build/handoff/$(1)
-	$$(call flow_stage_env,$(1)) OUT=build/handoff/$(1)/$(1).spef \
-	  flow/scripts/run_stage.sh build/$(1)/handoff_spef.log flow/scripts/handoff_spef.tcl
 	cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds
+	cp build/$(1)/final.spef build/handoff/$(1)/$(1).spef
 	cp build/$(1)/final.v build/handoff/$(1)/$(1).v
 	cp build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typ.lib build/$(1)/$(1)_fast.lib build/handoff/$(1)/
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc build/handoff/$(1)/
