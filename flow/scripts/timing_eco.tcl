@@ -336,9 +336,9 @@ puts "timing_eco: $shrunk_total hold cells shrunk, [llength $changed] cells new,
 # Releasing only the changed cells' nets did not converge: on the tenth top
 # run, with 3,059 nets of at most eight pins released and the rest kept fixed
 # for the router's first rounds, its first round passed 3,180,000 markers at
-# 70%, most of them on M2 and M3 beside kept scan-enable nets. Its cause was
-# not found. Every net routed again converged in the ECO stage before this
-# one (ten rounds, no marker left).
+# 70%, and the markers that its log names lay on M2 and M3 on kept
+# scan-enable nets. Its cause was not found. Every net routed again converged
+# in the ECO stage before this one (ten rounds, no marker left).
 foreach net [$block getNets] {
   if { ![$net isSpecial] } {
     dict set touched [$net getName] $net
