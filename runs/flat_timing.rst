@@ -310,3 +310,40 @@ Fourth run: the tenth top run
 Sign-off's own run of the same layout (``runs/signoff.rst``) read the same worst setup path (-176.9 ps at SS) and -30.7 ps of hold at FF.
 The top's own registers lie between 648.9 and 935.1 ps at SS (286.2 ps; 317.4 ps in the ninth run) and 401.3 to 613.4 ps at FF; the banks' registers start at 667.0 to 685.1 ps at SS, 18 ps apart (63 ps in the ninth run), since the clock-tree stage's macro pass now measures the partitions' clock pins after updating its timing (``114d20f``); ``u_edit`` spans 714.5 to 756.7 ps.
 Against the third ECO trial on the ninth run (-130.7 ps, -38.6 ps), setup is worse and hold better: the tenth run's tree came out of the same stage with its own hold buffers, and the credit unit's capture registers, behind their clock gates, come 133 ps before the launching register.
+
+Fifth run: the eleventh top run
+-------------------------------
+
+``make flat-timing`` on the eleventh top run (the tenth run's routed database through the timing ECO and the route fix, ``runs/seg_top_route.rst``), with the same partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+     - Worst path
+   * - func, SS, setup
+     - -88.7
+     - -5.8
+     - 321
+     - ``u_sched/en_word[2]`` to the enable of the credit unit's clock gate ``u_sched/u_credit/_20844_``, launched at 966.9 ps; then ``u_sched/u_expand/cand_enabled`` to the gate ``u_sched/_7819_`` (-74.6 ps)
+   * - func, FF, hold
+     - -7.4
+     - -0.1
+     - 70
+     - ``u_sched/u_context/last_bytes[7][5]`` to ``hq_bytes[5]``; then ``u_bank3/rsp_data[180]`` (inside the bank) to ``u_merge/eg_payload[180]`` (-6.6 ps)
+   * - shift, SS, setup
+     - +5,244.5
+     - 0
+     - 0
+     - (the shift clock's period)
+   * - shift, FF, hold
+     - -6.6
+     - -0.1
+     - 26
+     - as in func mode
+
+Sign-off's own run of the same layout (``runs/signoff.rst``) read the same worst setup path (-88.7 ps at SS) and -7.4 ps of hold at FF.
+The top's own registers lie between 648.5 and 936.9 ps at SS (288.3 ps) and 400.8 to 614.9 ps at FF, within 3 ps of the tenth run's spread at SS.

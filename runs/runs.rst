@@ -271,6 +271,16 @@ Area is the core (die for the top) of the floorplan the run used.
      - 1,048
      - 0
      - die 465.6 x 301.3
+   * - ``seg_top_route.rst``, eleventh run
+     - seg_top
+     - ``bca4117``
+     - the timing ECO (``800b1b1``) and the route fix (``303ed8f``) on the tenth run's routed database, GDS; extraction read back, which gave sign-off's figures on the tenth run
+     - -88.7 (flow, SS)
+     - -5.7 (flow)
+     - -9.1 ps (flow)
+     - not run
+     - 0
+     - die 465.6 x 301.3
    * - ``signoff.rst``, both partitions rebuilt, recorded
      - seg_edit
      - ``eeed4f4``
