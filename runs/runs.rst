@@ -281,6 +281,16 @@ Area is the core (die for the top) of the floorplan the run used.
      - not run
      - 0
      - die 465.6 x 301.3
+   * - ``signoff.rst``, eleventh run signed off
+     - seg_top
+     - ``bca4117``
+     - the same layout, whole sign-off run: SIGNOFF OPEN, not signed off (size, ir, slack, clocks, electrical, record open); routing, DRC and LVS clean
+     - -88.7 (sign-off, SS)
+     - -6.2 (sign-off, SS)
+     - -7.4 ps (sign-off, FF)
+     - not run
+     - 0
+     - die 465.6 x 301.3
    * - ``signoff.rst``, both partitions rebuilt, recorded
      - seg_edit
      - ``eeed4f4``

@@ -461,3 +461,40 @@ Against the third ECO trial on the ninth run, hold at FF (-30.7 ps against -34.2
 The DRC item covers the 292 windows that the tool drew; the other windows were not run.
 
 With the rows updated, ``signoff run signoff/seg_top.toml --only lock,routing,lvs,slack,clocks,electrical,size --out build/signoff/seg_top_pending`` on the same layout ended ``SIGNOFF PARTIAL seg_top (not signed off): 3 passed; open: size, slack, clocks, electrical``: routing and LVS pass with no row, and no row is stale. DRC, ir and the record were not part of that run.
+
+Top, eleventh run
+-----------------
+
+``signoff run signoff/seg_top.toml -j 10 --out build/signoff/seg_top_r11`` on the eleventh top run (``runs/seg_top_route.rst``: the tenth run's routed database, RTL at ``bca4117``, taken through the timing ECO stage at ``800b1b1`` and the route fix at ``303ed8f``), testbench at ``3a3bec4``, with the tenth run's pending rows. The tool's own lines, shortened where marked::
+
+    OPEN  slack        28 of 36 items passed, 645 s
+            fail setup/func/SS: -0.088704 ns (at least 0), u_sched/en_word[2]$_DFF_P_/QN to u_sched/u_credit/_20844_/ENA; 356 of 25040 endpoints miss, by 6.177 ns in all
+            fail output_setup/func/SS: -0.023067 ns (at least 0), u_merge/eg_payload[221]$_SDFF_PP0_/QN to eg_payload[221]; 7 of 698 endpoints miss, by 0.06879 ns in all
+            fail hold/func/SS: -0.009149 ns (at least 0), u_segmenter/c1_data[285]$_DFFE_PN_/QN to u_segmenter/wr_data[285]$_DFF_P_/D; 40 of 25040 endpoints miss, by 0.1329 ns in all
+            fail hold/func/TT: -0.002272 ns (at least 0), u_segmenter/c1_crc_high[20]$_DFFE_PN_/QN to u_segmenter/wr_crc[20]$_DFF_P_/D; 8 of 25040 endpoints miss, by 0.009225 ns in all
+            fail hold/func/FF: -0.007392 ns (at least 0), u_sched/u_context/last_bytes[7][5]$_DFFE_PP_/QN to u_sched/u_context/hq_bytes[5]$_SDFF_PP0_/D; 48 of 25040 endpoints miss, by 0.09558 ns in all
+            (and the same hold items in shift mode)
+    OPEN  electrical   7 of 13 items passed, 639 s
+            fail slew/func/SS: 155 pins over; worst wire1665/A 0.9816 ns (at most 0.32), u_bank3/wr_crc[9] 0.6899 ns (at most 0.32)
+            fail slew/func/TT: 112 pins over; worst wire1665/A 0.9816 ns (at most 0.32), u_bank3/wr_crc[9] 0.684 ns (at most 0.32)
+            fail slew/func/FF: 112 pins over; worst wire1665/A 0.9863 ns (at most 0.32), wire1870/A 0.6826 ns (at most 0.32)
+            (and the same in shift mode)
+    OPEN  clocks       11 of 16 items passed, 1216 s
+            fail port_skew/func/SS/clk: 0.063692 ns (at most 0.047059), u_merge/eg_payload[419]$_SDFF_PP0_/CLK at 0.8364, mean 0.7727; 157 of 931 port registers over
+            fail slew/func/TT: 106.57 ps (at most 60), u_sched/u_context/rd_valid[2]$_SDFF_PP0_/CLK; 2 of 11054 pins over
+            (port skew at TT 58.0 ps with 126 over and at FF 53.9 ps with 116 over, clock slew in shift mode)
+    OPEN  ir           0 of 2 items passed, 1654 s
+            fail drop/VSS: 4.2383 % (at most 2.5), 29.7 mV at u_bank2 (111.444, 72.904)
+            fail drop/VDD: 4.2571 % (at most 2.5), 29.8 mV at u_bank0 (111.636, 228.42)
+    PASS  routing      6 of 6 items passed, 1684 s
+    PASS  lvs          7 of 7 items passed, 1131 s
+    PASS  drc          3 of 3 items passed, 2952 s
+            note: the deck ran on 292 of the die's 1457 windows; --seed draws others
+    SIGNOFF OPEN seg_top (not signed off): 24 passed; open: size, ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 53 minutes, beside the project's own checks, flat timing, the top's views and a CI run.
+Every miss of this run lies under a pending row, so the verdict is OPEN rather than FAIL, for the first time at the top.
+Against the tenth run, setup is half as deep (-88.7 ps against -176.9 ps, 356 endpoints against 671), outputs -23.1 ps against -50.1 ps, hold at FF -7.4 ps against -30.7 ps (48 endpoints against 413), and slew 155 pins against 267; port skew (63.7 ps against 62.5 ps) and clock slew (106.6 ps against 97.1 ps) are as before or slightly worse, since the ECO did not work on the clock.
+The flow's own timing on the same layout, with the extraction read back (``flow/scripts/extract.tcl``), gave the same setup and hold figures to 0.1 ps.
+The pending rows were then updated with this run's figures; whether any row is stale against them was not checked by a further run.
+The DRC item covers the 292 windows that the tool drew; the other windows were not run.
