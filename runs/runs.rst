@@ -291,6 +291,26 @@ Area is the core (die for the top) of the floorplan the run used.
      - not run
      - 0
      - die 465.6 x 301.3
+   * - ``seg_top_route.rst``, twelfth run (not committed to the flow)
+     - seg_top
+     - ``bca4117``
+     - the timing ECO on every net with long two-pin nets split, and the route fix, on the tenth run's routed database; 3 routing markers left
+     - -71.9 (sign-off, SS)
+     - -3.6 (sign-off, SS)
+     - -19.7 ps (sign-off, FF)
+     - not run
+     - 3
+     - die 465.6 x 301.3
+   * - ``seg_top_cts.rst``, regional clock trees (trial)
+     - seg_top
+     - ``bca4117``
+     - clock tree and global route of a trial stage on the tenth run's stitched database, second version
+     - -114.0 (flow, global route)
+     - -3.1 (flow)
+     - -46.1 ps (flow)
+     - 1,021
+     - not run
+     - die 465.6 x 301.3
    * - ``signoff.rst``, both partitions rebuilt, recorded
      - seg_edit
      - ``eeed4f4``

@@ -498,3 +498,22 @@ Against the tenth run, setup is half as deep (-88.7 ps against -176.9 ps, 356 en
 The flow's own timing on the same layout, with the extraction read back (``flow/scripts/extract.tcl``), gave the same setup and hold figures to 0.1 ps.
 The pending rows were then updated with this run's figures; whether any row is stale against them was not checked by a further run.
 The DRC item covers the 292 windows that the tool drew; the other windows were not run.
+
+Top, twelfth run
+----------------
+
+``signoff run signoff/seg_top.toml -j 10 --out build/signoff/seg_top_r12`` on the twelfth top run (``runs/seg_top_route.rst``: the tenth run's routed database through a timing ECO that changes nets of any size and splits long two-pin nets, and the route fix; these stage changes were not committed). The tool's own lines, shortened::
+
+    OPEN  slack        29 of 36 items passed, 538 s
+            fail setup/func/SS: -0.071909 ns (at least 0), u_sched/en_word[2]$_DFF_P_/QN to u_sched/u_credit/_20844_/ENA; 225 of 25040 endpoints miss, by 3.607 ns in all
+            fail hold/func/FF: -0.019725 ns (at least 0), u_segmenter/_12552_/QN to u_segmenter/push_entry[6]$_DFF_P_/SI; 49 of 25040 endpoints miss, by 0.2337 ns in all
+    OPEN  electrical   7 of 13 items passed, 536 s
+            fail slew/func/SS: 107 pins over; worst wire1665/A 0.9653 ns (at most 0.32), wire2216/A 0.6668 ns (at most 0.32)
+    FAIL  routing      5 of 7 items passed, 1712 s
+            fail rules/Metal_Spacing/M2: 2 in .../routing/violations.txt: inst:u_bank1 and rsp_data[236] at 195.257 158.913 um, inst:u_bank3 and net1404 at 195.257 141.903 um
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and slew_eco_net_819228 at 190.433 141.480 um
+    PASS  drc          3 of 3 items passed, 2663 s
+    PASS  lvs          7 of 7 items passed, 907 s
+    SIGNOFF FAIL seg_top (not signed off): 23 passed; failed: routing; open: size, ir, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup improved on the eleventh run and slew misses fell from 155 to 107 pins, but hold at FF fell from -7.4 to -19.7 ps and the routing is not clean, so the eleventh run remains the best routed top and the one that the hand-off views come from.
