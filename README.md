@@ -49,7 +49,7 @@ Closed:
 * Two Murphi models (`make model`), the RTL at full size with all 25 macros, the reference model and the self-checking testbench (12 runs, both sustained rates at 99.9% or more).
 * The segmenter decides from its own registers (R-23): a two-entry free-block prefetch filled by the allocator against credits, a local count of the hand-over queue, and the ending packet registered before the queue appends it. The unit benches, the 12 runs (64-byte rate 100%), the depth sweep, the four-state check, coverage and mutants pass on it; a lone-packet phase in `unicast_mix` fails the one mutant of the change that survived the first mutation run.
 * Coverage and mutants (sign-off's own checks), which run in CI.
-* The testbench fails a run whose drain times out with copies outstanding (it was a note); the 12 runs and the depth sweep pass with it. On the bad inputs tried by hand (the merge dropping every cell after cycle 4,000, with and without the RTL's latency assertion), other checks failed the runs first (the assertion, the rate check, the ingress drain, the credit-limit check), so this one has not yet been seen to fire on its own.
+* The testbench fails a run whose drain times out with copies outstanding; the 12 runs and the depth sweep pass with it. On a bad input made by hand in a copy of the testbench (the adapter model holding every credit return from the start of the drain), the runs `dr1_hazard` and `table_writes` failed first on this check (`drain timed out with 1 copies outstanding`, and with 4), while `workload` and `cells64` failed on their credit-level check and `unicast_mix` on its ingress drain. Earlier bad inputs (the merge dropping every cell after cycle 4,000) had been caught first by other checks.
 * Constraints for `func` and `shift` at every level, sign-off configurations and one set of port budgets per partition type.
 * The flow from synthesis to GDS as the project's own Tcl stages: floorplan, power grid, placement, scan stitching, clock tree (macro clock pins hung on the register tree, SRAMs 60 ps early for their input hold, gated branches balanced in both directions, axi_clk's tree delayed to clk's latency by a trimmed chain, port registers moved to the mean), global and detailed routing, an ECO stage on the routed database, at the top a timing ECO on sign-off's extraction and a route fix, and GDS; partition views written from the routed database, one corner per session.
 * The clock-tree stage as now committed, run again on both partitions' stitched databases, writes byte-identical databases (the change acts at the top only).
@@ -64,8 +64,9 @@ Closed:
 
 Open:
 
-* **Top clock tree and port skew (R-22):** the top's own registers spread from 649 to 937 ps at SS (flat timing, eleventh run; 935 ps in the tenth). The tree builder takes the 418 clock gates as the sinks of a macro tree of their own (CTS-0011), hangs the register tree's root behind eight delay buffers (about 240 ps) to match the gated branches, and the stage's own gate balancing then moved 308, 274 and 256 gates in its three rounds without settling. The stage balances on its placement estimate, which missed the extracted clock by +41.1 ps on average with a spread of 28.7 ps (one standard deviation) in the tenth run; the global route's parasitics missed it by -28.9 ps with a spread of 15.2 ps, and estimating the clock wires with more resistance per um widened the spread instead. So the port registers, none over 47 ps after the stage, came out 62.5 ps off at sign-off in the tenth run and 63.7 ps in the eleventh (157 of 931 over; 112.3 ps in the ninth run). A scratch trial that moved the port registers on the global route's parasitics brought them to none over 47 ps on those parasitics; it is not part of the flow and has not been routed. Clock slew is 106.6 ps at TT on two pins of `u_sched/u_context` against 60 ps (97.1 ps in the tenth run). Of the tenth run's 707 failing setup endpoints, 348 would pass with no skew between launch and capture; a model of the tree on that run's paths found no branch that could be delayed without breaking hold paths of 4 to 35 ps into the same registers (`runs/seg_top_route.rst`), so the skew needs a better tree, not an ECO.
+* **Top clock tree and port skew (R-22):** the top's own registers spread from 649 to 937 ps at SS (flat timing, eleventh run; 935 ps in the tenth). The tree builder takes the 418 clock gates as the sinks of a macro tree of their own (CTS-0011), hangs the register tree's root behind eight delay buffers (about 240 ps) to match the gated branches, and the stage's own gate balancing then moved 308, 274 and 256 gates in its three rounds without settling. The stage balances on its placement estimate, which missed the extracted clock by +41.1 ps on average with a spread of 28.7 ps (one standard deviation) in the tenth run; the global route's parasitics missed it by -28.9 ps with a spread of 15.2 ps, and estimating the clock wires with more resistance per um widened the spread instead. So the port registers, none over 47 ps after the stage, came out 62.5 ps off at sign-off in the tenth run and 63.7 ps in the eleventh (157 of 931 over; 112.3 ps in the ninth run). A scratch trial that moved the port registers on the global route's parasitics brought them to none over 47 ps on those parasitics; it is not part of the flow and has not been routed. Clock slew is 106.6 ps at TT on two pins of `u_sched/u_context` against 60 ps (97.1 ps in the tenth run). Of the tenth run's 707 failing setup endpoints, 348 would pass with no skew between launch and capture; a model of the tree on that run's paths found no branch that could be delayed without breaking hold paths of 4 to 35 ps into the same registers (`runs/seg_top_route.rst`), so the skew needs a better tree, not an ECO. The tree builder's H-tree spans the die, so its level-6 branch points fall over the bank array and land in the vertical channel, and about 500 registers in the south-east corner hang behind long-wire buffers. A trial stage that builds one tree for the west strip and one for the east column, fed through the channels, kept every port register within 22.6 ps of the mean on the global route of the tenth run's placement (56 over 47.1 ps with the committed stage) and took its hold from -60.1 to -46.1 ps, but setup after global routing's repair read -114.0 ps against -126.5 ps, not yet explained (`runs/seg_top_cts.rst`). It has not been routed, it would change the partitions' trees as written, and it is not part of the flow.
 * **Top timing and electrical, eleventh run:** setup -88.7 ps at SS (356 endpoints, TNS -6.2 ns; the credit unit's clock gate enable from `u_sched/en_word[2]`, launched at 966.9 ps on a far leaf of the register tree), outputs -23.1 ps (7 egress payload bits), hold -9.1 ps at SS and -7.4 ps at FF (48 endpoints), and 155 pins over the slew limit on the write buses through the channels' crossing (the worst 0.98 ns), which the driver sizing could not bring under the limit. The timing ECO changes only cells whose nets have at most eight pins, so the rest of the failing paths are left as they are.
+* **Twelfth top run (not taken):** the timing ECO on nets of any size, with long two-pin nets split in the channels, gave setup -71.9 ps (225 endpoints) and 107 slew pins at sign-off, but hold at FF fell to -19.7 ps and three routing markers were left, so its changes were not committed (`runs/seg_top_route.rst`, `runs/signoff.rst`). Its new hold misses sit where rerouting the clock nets moved a leaf's clock by up to 24.5 ps; keeping the clock nets' routes in the timing ECO is the next change to try.
 * **Timing ECO routing:** releasing only the changed cells' nets did not converge (1.7 and 3.2 million markers in the router's first round, two attempts; cause not found), so the stage routes every net again, and the route fix then clears the last markers.
 * **Stages to redo:** the timing ECO ran with `flow/scripts/extract.tcl` as at `800b1b1`, which also set the cut layers' resistance; `7d59e80` dropped that setting, which changed no net's resistance in the SPEF, and later commits changed comments of the stage. A `make` from the committed files therefore redoes the top's timing ECO and route fix (about 110 minutes); the eleventh run's database was made by the scripts named above.
 * **Top routing congestion:** global routing leaves about 1,050 overflowed edges at the west edge of `u_bank1` and `u_bank3`, where the read data from the join in the channels' crossing (`u_join_west`, 551 cells) turn east to the merge over the banks on M6; detailed routing clears them, but nets there take long detours (in the third ECO trial, the write data into `u_bank1` spans 109 um and drives 79 fF).
