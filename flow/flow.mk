@@ -183,10 +183,11 @@ build/$(1)/route_fix.odb: build/$(1)/route_fix.sum
 build/$(1)/final_eco.sum: build/$(1)/route_fix.odb flow-force
 	$$(call flow_fingerprint,build/$(1)/route_fix.odb build/$(1)/route_fix_drc.rpt flow/scripts/final_eco.tcl flow/scripts/final_eco_route.tcl flow/scripts/extract.tcl flow/scripts/timing.tcl flow/scripts/load.tcl $$(call flow_sdc,$(1)),)
 
-# The cells are chosen on the extraction, then added and routed in a session
-# of their own, which reads the routed database without extracting it
+# The cells are chosen on the extraction at all three corners, then added and
+# routed in a session of their own, which reads the routed database without
+# extracting it
 build/$(1)/final.odb: build/$(1)/final_eco.sum
-	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/final_eco.log flow/scripts/final_eco.tcl
+	$$(call flow_stage_env,$(1)) CORNERS="SS TT FF" flow/scripts/run_stage.sh build/$(1)/final_eco.log flow/scripts/final_eco.tcl
 	$$(call flow_stage_env,$(1)) CORNERS="SS FF" flow/scripts/run_stage.sh build/$(1)/final_eco_route.log flow/scripts/final_eco_route.tcl
 else
 build/$(1)/final.odb: build/$(1)/eco.sum

@@ -1,5 +1,5 @@
 # Last clock and hold repairs on the routed top, chosen on the extraction
-# Runs with the slow and the fast corner loaded (CORNERS="SS FF").
+# Runs with the slow, the typical and the fast corner loaded (CORNERS="SS TT FF").
 
 source flow/scripts/load.tcl
 source flow/scripts/floorplan.tcl
@@ -32,6 +32,11 @@ report_worst_slack -min -digits 1
 # thirteenth top run's first pass. The figures here are late arrivals, and
 # the mean is over every register of clk, as sign-off's. The hold repair
 # below sees the new clock.
+# Sign-off judges the spread at each corner against that corner's mean. The
+# thirteenth top run, judged on the slow corner alone, passed there and left
+# 49.2 ps at TT and 49.5 ps at FF, so every figure below is the worst of the
+# three corners. A pin property gives the latest arrival over all corners,
+# which is the slow one, so each corner's arrival is read from its report.
 set clock_pin_of [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
   set db_inst [[sta::sta_to_db_pin $pin] getInst]
@@ -56,15 +61,45 @@ foreach pin $ends {
     dict set port_pins $name [dict get $clock_pin_of $name]
   }
 }
-proc clock_mean { } {
-  global clock_pin_of
-  set sum 0.0
-  dict for {name pin} $clock_pin_of {
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+set scenes [sta::scenes]
+proc late_arrival { pin scene } {
+  sta::redirect_string_begin
+  sta::report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp {\(clk \^\) r \S+:([-0-9.]+)} $text match late] } {
+    error "final_eco: no rising arrival of clk at [get_full_name $pin] ($scene): $text"
   }
-  return [expr { $sum / [dict size $clock_pin_of] }]
+  return $late
 }
-proc port_spread { mean } {
+proc clock_mean { } {
+  global clock_pin_of scenes
+  set means [dict create]
+  foreach scene $scenes {
+    set sum 0.0
+    dict for {name pin} $clock_pin_of {
+      set sum [expr { $sum + [late_arrival $pin $scene] }]
+    }
+    dict set means $scene [expr { $sum / [dict size $clock_pin_of] }]
+  }
+  return $means
+}
+# Errors of one register against each corner's mean, latest and earliest
+proc pin_errors { pin } {
+  global mean scenes
+  set late -1e9
+  set early 1e9
+  foreach scene $scenes {
+    set error [expr { [late_arrival $pin $scene] - [dict get $mean $scene] }]
+    set late [expr { max($late, $error) }]
+    set early [expr { min($early, $error) }]
+  }
+  return [list $late $early]
+}
+proc pin_error { pin } {
+  lassign [pin_errors $pin] late early
+  return [expr { max(abs($late), abs($early)) }]
+}
+proc port_spread { } {
   global port_pins
   set late -1e9
   set early 1e9
@@ -72,16 +107,16 @@ proc port_spread { mean } {
   set early_name ""
   set over 0
   dict for {name pin} $port_pins {
-    set error [expr { [get_property $pin arrival_max_rise] - $mean }]
-    if { $error > $late } {
-      set late $error
+    lassign [pin_errors $pin] pin_late pin_early
+    if { $pin_late > $late } {
+      set late $pin_late
       set late_name $name
     }
-    if { $error < $early } {
-      set early $error
+    if { $pin_early < $early } {
+      set early $pin_early
       set early_name $name
     }
-    if { abs($error) > 47.0 } {
+    if { $pin_late > 47.0 || $pin_early < -47.0 } {
       incr over
     }
   }
@@ -118,10 +153,10 @@ set slower {
   BUFx24_ASAP7_75t_L {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 }
 set mean [clock_mean]
-lassign [port_spread $mean] late early late_name early_name over
+lassign [port_spread] late early late_name early_name over
 set setup_start [sta::worst_slack_cmd max]
-puts [format "final_eco: %d port registers of clk, mean %.1f ps, latest %+.1f ps (%s), earliest %+.1f ps (%s), %d over 47 ps" \
-  [dict size $port_pins] $mean $late $late_name $early $early_name $over]
+puts [format "final_eco: %d port registers of clk, mean %s ps, latest %+.1f ps (%s), earliest %+.1f ps (%s), %d over 47 ps" \
+  [dict size $port_pins] [lmap value [dict values $mean] { format %.1f $value }] $late $late_name $early $early_name $over]
 
 # Try each cell of a list on a buffer and keep the best, or none
 # A cell counts when the register's error shrinks by 1 ps or more, the
@@ -129,17 +164,17 @@ puts [format "final_eco: %d port registers of clk, mean %.1f ps, latest %+.1f ps
 # at the start of the stage and the slew at the buffer's loads stays under
 # 45 ps or under what it was.
 proc try_cells { cell candidates pin_name late_bound early_bound } {
-  global port_pins mean setup_start
+  global port_pins setup_start
   set pin [dict get $port_pins $pin_name]
   set master [get_property $cell ref_name]
   set best ""
-  set best_error [expr { abs([get_property $pin arrival_max_rise] - $mean) - 1.0 }]
+  set best_error [expr { [pin_error $pin] - 1.0 }]
   set slew_bound [expr { max(45.0, [load_slew $cell]) }]
   foreach candidate $candidates {
     replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
-    set error [expr { abs([get_property $pin arrival_max_rise] - $mean) }]
+    set error [pin_error $pin]
     if { $error < $best_error } {
-      lassign [port_spread $mean] trial_late trial_early
+      lassign [port_spread] trial_late trial_early
       if { $trial_late <= $late_bound && $trial_early >= $early_bound
            && [sta::worst_slack_cmd max] >= $setup_start && [load_slew $cell] <= $slew_bound } {
         set best $candidate
@@ -157,7 +192,7 @@ proc try_cells { cell candidates pin_name late_bound early_bound } {
 set chosen {}
 set clock_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
 dict for {name pin} $port_pins {
-  set error [expr { [get_property $pin arrival_max_rise] - $mean }]
+  lassign [pin_errors $pin] error_late error
   if { $error >= -40.0 } {
     continue
   }
@@ -172,8 +207,9 @@ dict for {name pin} $port_pins {
     error "final_eco: no clock buffer found in front of $name"
   }
   set buffer_full_name [get_full_name $buffer]
-  set new_error [expr { [get_property $pin arrival_max_rise] - $mean }]
-  set kept [expr { abs($new_error) <= 36.0 && [sta::worst_slack_cmd max] >= $setup_start }]
+  lassign [pin_errors $pin] new_late new_early
+  set new_error [expr { abs($new_late) > abs($new_early) ? $new_late : $new_early }]
+  set kept [expr { [pin_error $pin] <= 36.0 && [sta::worst_slack_cmd max] >= $setup_start }]
   puts [format "final_eco: %s %+.1f ps, behind a buffer %+.1f ps, %s" $name $error $new_error \
     [expr { $kept ? "kept" : "left out" }]]
   if { $kept } {
@@ -186,7 +222,7 @@ dict for {name pin} $port_pins {
   }
 }
 set mean [clock_mean]
-lassign [port_spread $mean] late early late_name early_name over
+lassign [port_spread] late early late_name early_name over
 
 # Then late registers, each time the latest, with stronger cells
 set clock_changes {}
@@ -210,7 +246,7 @@ for { set round 0 } { $round < 24 && $late > 36.0 } { incr round } {
     set candidate [try_cells $cell [dict get $faster $master] $late_name $late [expr { min($early, -38.0) }]]
     if { $candidate != "" } {
       replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
-      set trial_late [lindex [port_spread $mean] 0]
+      set trial_late [lindex [port_spread] 0]
       if { $trial_late < $best_late } {
         set best [list $cell $candidate]
         set best_late $trial_late
@@ -226,13 +262,13 @@ for { set round 0 } { $round < 24 && $late > 36.0 } { incr round } {
   replace_cell $cell [lindex [get_lib_cells */$candidate] 0]
   lappend clock_changes [list [[sta::sta_to_db_inst $cell] getName] $candidate]
   set mean [clock_mean]
-  lassign [port_spread $mean] late early late_name early_name over
+  lassign [port_spread] late early late_name early_name over
   puts [format "final_eco: %s to %s, latest %+.1f ps, earliest %+.1f ps, %d over 47 ps" \
     [get_full_name $cell] $candidate $late $early $over]
 }
 
 set mean [clock_mean]
-lassign [port_spread $mean] late early late_name early_name over
+lassign [port_spread] late early late_name early_name over
 puts [format "final_eco: %d clock buffers resized, port registers from %+.1f to %+.1f ps, %d over 47 ps" \
   [llength $clock_changes] $early $late $over]
 set file [open $build/final_eco_clock.txt w]
