@@ -171,6 +171,17 @@ The top's RTL change made their sign-off runs older than the RTL that their desi
 
 Every figure equals the one recorded in ``runs/signoff.csv`` (bank: setup +37.2 ps, hold +4.9 ps, 38.675 mW, 13,920 cells; edit: setup +64.2 ps, hold +6.65 ps, 24.85 mW, 3,437 cells), so the record check passed on both.
 
+Both partitions rebuilt again for the fourteenth top run
+--------------------------------------------------------
+
+The machine was replaced once more, and both partitions were rebuilt from the committed files (flow at ``5fcfa19``, bank on 6 threads and edit on 5, side by side, about 45 minutes to GDS and views beside the top's synthesis).
+``signoff run signoff/LEVEL.toml`` (``-j 3`` for the bank, ``-j 2`` for the edit partition, beside the top's flow run) read::
+
+  SIGNOFF PASS seg_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS seg_edit: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every figure again equals the one in ``runs/signoff.csv`` (bank: setup +37.2 ps, hold +4.9 ps, 38.675 mW, 13,920 cells; edit: setup +64.2 ps, hold +6.65 ps, 24.85 mW, 3,437 cells).
+
 Top, first routed pass
 ----------------------
 
@@ -551,3 +562,15 @@ The miss in routing had no pending row when the run started, so the verdict is F
 The routing check run again on its own with that row (``signoff run signoff/seg_top.toml --only routing --out build/signoff/seg_top_r13_routing``, 12 minutes) reads ``OPEN  routing      5 of 7 items passed`` on the same two markers.
 The flow's own figures on the same layout, with the extraction read back, gave the same setup (-61.1 ps); its hold figure, with both corners in one session, is led by the ``axi_rdata`` outputs at -7.8 ps, which pass here, where each corner is timed alone.
 The DRC item covers the 292 windows that the tool drew; the other windows were not run.
+
+Top, fourteenth run: the ir check tried again
+---------------------------------------------
+
+The ir check (a ``tool:`` row in ``signoff/pending``) was run again with signoff 1.6d on the fourteenth run's ECO-stage database, whose grid is the committed one, with a copy of ``signoff/seg_top.toml`` outside the repository that names ``eco.odb`` in place of ``final.odb`` (``--only ir``, 13.5 minutes)::
+
+  FAIL  ir           0 of 2 items passed, 809 s
+          fail drop/VSS: 4.2383 % (at most 2.5), 29.7 mV at u_bank2 (111.444, 72.904)
+          fail drop/VDD: 4.2571 % (at most 2.5), 29.8 mV at u_bank0 (111.636, 228.42)
+          note: static, with ideal supplies: VSS over its 57 pin shapes on M9; VDD over its 57 pin shapes on M9
+
+The figures and places are those of the ninth to thirteenth runs, inside the banks, where the tool feeds each block at its pins' midpoints (design review R-21), so the row stays open.
