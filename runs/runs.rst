@@ -321,6 +321,16 @@ Area is the core (die for the top) of the floorplan the run used.
      - not run
      - 2
      - die 465.6 x 301.3
+   * - ``seg_top_route.rst``, fourteenth run, every level rebuilt by ``make``
+     - seg_top
+     - ``bca4117``
+     - the committed flow from synthesis through the timing ECO (flow at ``5fcfa19``); route fix and final ECO not yet run; both partitions SIGNOFF PASS again
+     - -65.6 (flow, timing ECO's extraction)
+     - -2.8 (flow)
+     - -21.1 ps (flow, both corners)
+     - 1,045
+     - 1
+     - die 465.6 x 301.3
    * - ``seg_top_cts.rst``, regional clock trees (trial)
      - seg_top
      - ``bca4117``

@@ -12,6 +12,7 @@ The documents in `doc/` are the design specification, the interface (every port 
 ## Targets and results
 
 Layout figures are from the thirteenth top run (RTL at `bca4117`: the tenth run's routed database, made by the committed flow from the clock tree at `47dea0b`, taken through the timing ECO and route fix of the twelfth run and the final ECO stage, whose scripts `56c0e96` committed) and from both partitions rebuilt by the flow at `4cc1b05` on the same RTL, whose partition stages have not changed since; bench figures are from `3a3bec4`, unless the row names another run.
+The thirteenth run's databases went with the machine; the fourteenth run rebuilds every level by `make` from the committed files (flow at `5fcfa19`, and `8ff4bf7` from the final ECO on), and had passed its timing ECO (setup -65.6 ps and hold -21.1 ps on the stage's own extraction, one routing marker) when this was written, so it has no final database or sign-off yet (`runs/seg_top_route.rst`).
 Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty and ideal clocks, so it is not a sign-off figure; sign-off figures say so.
 
 | Target | Specification | Measured | Run |
@@ -56,7 +57,9 @@ Closed:
 * The top from its clock tree to GDS by `make` with the committed scripts (tenth run, about 2.5 hours on 8 to 14 threads): routing, DRC and LVS clean, the partitions' clock pins within 25 ps of their targets (45 ps late in the ninth run, before `114d20f`), and the ECO stage routing every net again to no marker in ten rounds.
 * The top's timing ECO (`flow/scripts/timing_eco.tcl`) and route fix (`flow/scripts/route_fix.tcl`), run on the tenth run's routed database (eleventh run, 75 and 31 minutes on 14 threads): hold cells on failing setup paths shrunk (166), setup paths sized (489 kept), slew drivers sized (120), delay cells at hold endpoints (501), every net routed again, and the 59 markers left cleared by the route fix; the extraction read back gave sign-off's setup and hold figures exactly on the tenth and eleventh runs.
 * The timing ECO of the twelfth run (every net size, long two-pin nets split) and a final ECO stage after the route fix (`flow/scripts/final_eco.tcl`, `flow/scripts/final_eco_route.tcl`; thirteenth run, 3 and 26 minutes on 12 threads): on the extraction, nine clock buffers resized toward the mean of the port registers, nine early port registers and two slow clock pins behind buffers of their own, 104 delay cells; then, in a session that does not extract, the cells added and only their 241 nets and the nets at the route fix's markers routed again, every other wire kept. Setup went from -71.9 ps to -61.1 ps and hold at FF from -19.7 ps to -1.3 ps at sign-off; port skew and clock slew pass at SS.
-* Hand-off views of every level (`make handoff`: GDS, LEF, Liberty at SS, TT and FF written one corner per session, netlist, SPEF and the SDC of both modes, in `build/handoff/`), written on this machine for the partitions and the thirteenth top run.
+* Both partitions rebuilt again from the committed files for the fourteenth top run and signed off with the same figures (SIGNOFF PASS, `runs/signoff.rst`); the top's placement and clock tree repeated the ninth and tenth runs' figures.
+* The final ECO judges the port registers at SS, TT and FF against each corner's mean (`8ff4bf7`), since sign-off judges every corner and the thirteenth run, balanced at SS alone, missed at TT and FF; its first session was tried on the fourteenth run's ECO-stage database and runs in under five minutes.
+* Hand-off views of every level (`make handoff`: GDS, LEF, Liberty at SS, TT and FF written one corner per session, netlist, SPEF and the SDC of both modes, in `build/handoff/`), written for the partitions and the thirteenth top run on the machine before this one; they were not written again this time.
 * Every register's clock latency on the clock-tree stage's estimate, on the global route and extracted (`make -f flow/flow.mk seg_top-clock_latency`, `runs/seg_top_route.rst`).
 * Both partitions, rebuilt from the committed files and signed off on `bca4117`: the edit partition at setup +64.2 ps, hold +6.7 ps, 24.85 mW; the bank at setup +37.2 ps, hold +4.9 ps, 38.68 mW.
 * The top's netlist against its RTL: sign-off's rtl check pairs every register and finds no difference on the ninth, tenth, eleventh and thirteenth runs (64 of 36,437 compare points rest on 20,000 random cycles, not on a proof).
@@ -69,9 +72,10 @@ Open:
 * **Top timing and electrical, thirteenth run:** setup -61.1 ps at SS (218 endpoints, TNS -3.5 ns; the credit unit's clock gate enable from `u_sched/en_word[2]`, launched on a far leaf of the register tree), hold -1.3 ps at FF on two endpoints (`u_sched/u_context/hq_bytes[5]`, where the smallest delay cell would break setup), and 106 pins over the slew limit on the write buses through the channels' crossing (the worst 0.97 ns), routed on M2 and M3 through the vertical channel, where the strongest driver is not enough and a repeater at the midpoint would sit over a bank.
 * **Top routing, thirteenth run:** two metal spacing markers in the vertical channel at the channels' crossing (`net1404` against a pin of `u_bank3` on M2, `slew_eco_net_819228` against VSS on M3), which the twelfth run's timing ECO left and neither its route fix nor the final ECO's reroute of their nets cleared; listed in `signoff/pending`.
 * **Timing ECO routing:** an ECO route that keeps the other nets' wires, run in the same session as the extraction and the timing repairs, starts in the millions of markers, and in a session of its own that neither extracts nor times, in the hundreds; which step spoils the kept wires was not isolated. The timing ECO still routes every net again, which moves the clock by up to 24.5 ps at some leaves; the final ECO keeps every wire and routes in a session of its own.
-* **Stages to redo:** the thirteenth run's timing ECO and route fix ran with the twelfth run's scripts, which `56c0e96` committed with changed comments, and the timing ECO with `flow/scripts/extract.tcl` as at `800b1b1` (a cut-layer resistance setting since dropped, which changed no net's resistance in the SPEF); its final ECO ran with the scripts of `56c0e96` and ten routing rounds, where the stage's default is 30; the committed second session differs from the one run only in going on when the route fix leaves no marker report. A `make` from the committed files therefore redoes the top's timing ECO, route fix and final ECO (about 2.5 hours).
+* **Fourteenth run unfinished:** the rebuild by `make` had passed the timing ECO (110 minutes, every net routed again, one marker left) when this was written; its route fix, final ECO, GDS and sign-off are still to run, and `make -f flow/flow.mk seg_top-gds` picks up from the last stage saved. Its global route did not repeat the tenth run's (1,045 overflowed edges against 1,048, setup -143.5 ps after repair against -126.5 ps) on 14 threads where the tenth used 8, so the stage depends on its thread count.
+* **Routing markers beside the banks:** every marker read in the fourteenth run (the routing stage's and the timing ECO's) is an M2 via pad 13 nm from the west edge of `u_bank1` or `u_bank3`, on the last M3 track of the crowded vertical channel, against a spacing of 18 nm; the thirteenth run's `net1404` lies at the same place. A routing blockage one track wide along the partitions' edges has not been tried.
 * **Top routing congestion:** global routing leaves about 1,050 overflowed edges at the west edge of `u_bank1` and `u_bank3`, where the read data from the join in the channels' crossing (`u_join_west`, 551 cells) turn east to the merge over the banks on M6; detailed routing clears them, but nets there take long detours (in the third ECO trial, the write data into `u_bank1` spans 109 um and drives 79 fF).
-* **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles and reads 4.26% VDD and 4.24% VSS on the ninth, tenth, eleventh and thirteenth runs; this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`), which passes, stands in.
+* **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles and reads 4.26% VDD and 4.24% VSS on the ninth, tenth, eleventh and thirteenth runs, and again on the fourteenth run's ECO-stage database; this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`), which passes, stands in.
 * **Top size:** 54,368 cells at synthesis against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 465.6 x 301.3 um (1.55 to 1) against 1.2 to 1 (R-17, R-18).
 * **Mutant survivors:** at the top, the sequence register file's read enable stuck high survives; every use of the data it reads is qualified by a valid bit, so it changes no port. In the bank, three mutants of the read-hazard flag (`address_hit` and `rd_hazard`) survive the top-level testbench, since the top never reads a cell that still waits in a write buffer; the bank's unit bench (`make units`) fails all three. In the edit partition, inverting bit 7 of the copy-list address after initialization moves every lookup and table access to the same other row, and a table-B write that also raises table A's write decode finds table A's enable low, since a copy-list access never meets a lookup; neither can change a port.
@@ -85,7 +89,7 @@ The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`)
 ## Test command
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs in about 11 to 19 minutes on 15 cores (11 minutes from a clean clone at commit `6ef3c69` on an idle machine, 13 minutes from a clean clone at commit `303ed8f` beside a 10-thread sign-off run, flat timing and the top's views, 11 minutes at commit `a30abf6` beside a 10-thread sign-off run, 15 minutes from a clean clone at commit `0c76e5d` with an 8-thread flow run and a partition's ECO sharing the machine, about 11 minutes at `4cc2ed3` with a 3-thread flow run beside it, 14 min 42 s at `459a1f9`, about 19 minutes at `f1e6125`; all nine steps passing each time):
+It runs in about 11 to 19 minutes on 15 cores (15 minutes from a clean clone at commit `8ff4bf7` beside the top's 14-thread timing ECO, 11 minutes from a clean clone at commit `6ef3c69` on an idle machine, 13 minutes from a clean clone at commit `303ed8f` beside a 10-thread sign-off run, flat timing and the top's views, 11 minutes at commit `a30abf6` beside a 10-thread sign-off run, 15 minutes from a clean clone at commit `0c76e5d` with an 8-thread flow run and a partition's ECO sharing the machine, about 11 minutes at `4cc2ed3` with a 3-thread flow run beside it, 14 min 42 s at `459a1f9`, about 19 minutes at `f1e6125`; all nine steps passing each time):
 
 * `signoff run signoff/<level>.toml --only lock,design,bench,mutants,coverage` for each level;
 * the flow of `seg_bank` through global placement with its floorplan and scan check (`flow/scripts/check_floorplan.tcl`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
