@@ -324,8 +324,8 @@ Area is the core (die for the top) of the floorplan the run used.
    * - ``seg_top_route.rst``, fourteenth run, every level rebuilt by ``make``
      - seg_top
      - ``bca4117``
-     - the committed flow from synthesis through the timing ECO (flow at ``5fcfa19``); route fix and final ECO not yet run; both partitions SIGNOFF PASS again
-     - -65.6 (flow, timing ECO's extraction)
+     - the committed flow from synthesis through the timing ECO and the route fix (flow at ``5fcfa19``); final ECO not yet run; both partitions SIGNOFF PASS again
+     - -65.6 (flow, route fix's extraction)
      - -2.8 (flow)
      - -21.1 ps (flow, both corners)
      - 1,045
