@@ -72,7 +72,7 @@ Open:
 * **Top timing and electrical, thirteenth run:** setup -61.1 ps at SS (218 endpoints, TNS -3.5 ns; the credit unit's clock gate enable from `u_sched/en_word[2]`, launched on a far leaf of the register tree), hold -1.3 ps at FF on two endpoints (`u_sched/u_context/hq_bytes[5]`, where the smallest delay cell would break setup), and 106 pins over the slew limit on the write buses through the channels' crossing (the worst 0.97 ns), routed on M2 and M3 through the vertical channel, where the strongest driver is not enough and a repeater at the midpoint would sit over a bank.
 * **Top routing, thirteenth run:** two metal spacing markers in the vertical channel at the channels' crossing (`net1404` against a pin of `u_bank3` on M2, `slew_eco_net_819228` against VSS on M3), which the twelfth run's timing ECO left and neither its route fix nor the final ECO's reroute of their nets cleared; listed in `signoff/pending`.
 * **Timing ECO routing:** an ECO route that keeps the other nets' wires, run in the same session as the extraction and the timing repairs, starts in the millions of markers, and in a session of its own that neither extracts nor times, in the hundreds; which step spoils the kept wires was not isolated. The timing ECO still routes every net again, which moves the clock by up to 24.5 ps at some leaves; the final ECO keeps every wire and routes in a session of its own.
-* **Fourteenth run unfinished:** the rebuild by `make` had passed the timing ECO (110 minutes, every net routed again, one marker left) and the route fix (the marker kept) when this was written; its final ECO, GDS and sign-off are still to run, and `make -f flow/flow.mk seg_top-gds` picks up from the last stage saved. Its global route did not repeat the tenth run's (1,045 overflowed edges against 1,048, setup -143.5 ps after repair against -126.5 ps); the only difference found in its inputs is the thread count (14 here, 8 in the tenth run), which was not tested further.
+* **Fourteenth run unfinished:** the rebuild by `make` had passed the timing ECO (110 minutes, every net routed again, one marker left) and the route fix (the marker kept) when this was written; its final ECO's first session put the port registers at -43.9 to +89.5 ps at the worst corner and could bring them only to +64.5 ps (59 over 47 ps, the merge's `eg_payload` group, where no stronger buffer is left), so this run will miss port skew by more than the thirteenth did; its second session, GDS and sign-off are still to run, and `make -f flow/flow.mk seg_top-gds` picks up from the last stage saved. Its global route did not repeat the tenth run's (1,045 overflowed edges against 1,048, setup -143.5 ps after repair against -126.5 ps); the only difference found in its inputs is the thread count (14 here, 8 in the tenth run), which was not tested further.
 * **Routing markers beside the banks:** every marker read in the fourteenth run (the routing stage's, the timing ECO's and the route fix's) is an M2 via pad 13 nm from the west edge of `u_bank1` or `u_bank3`, on the last M3 track of the crowded vertical channel, against a spacing of 18 nm; the thirteenth run's `net1404` lies at the same place. A routing blockage one track wide along the partitions' edges has not been tried.
 * **Top routing congestion:** global routing leaves about 1,050 overflowed edges at the west edge of `u_bank1` and `u_bank3`, where the read data from the join in the channels' crossing (`u_join_west`, 551 cells) turn east to the merge over the banks on M6; detailed routing clears them, but nets there take long detours (in the third ECO trial, the write data into `u_bank1` spans 109 um and drives 79 fF).
 * **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles and reads 4.26% VDD and 4.24% VSS on the ninth, tenth, eleventh and thirteenth runs, and again on the fourteenth run's ECO-stage database; this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`), which passes, stands in.
