@@ -34,7 +34,7 @@ After that, the adapter returns one credit for every cell that it has passed on,
 
 A credit return that would exceed CREDIT_LIMIT is dropped and counted in CREDIT_OVERFLOWS, so a non-zero count points to an adapter that lost step with the block.
 
-To sustain one cell per cycle on a destination that gets every other cell, the limit must cover the credit loop: about six cycles from issue to ``eg_valid``, the adapter's own delay, and three cycles from ``eg_credit_valid`` to the next issue.
+To sustain one cell per cycle on a destination that gets every other cell, the limit must cover the credit loop: about six cycles from issue to ``eg_valid``, the adapter's own delay, and four cycles from the ``clk`` edge that samples ``eg_credit_valid`` to the next issue.
 With an adapter delay of 8 cycles, a limit of 16 is enough and the highest limit, 63, leaves room for much longer delays.
 
 Packet processor

@@ -118,6 +118,7 @@ Packet longer than 9,216 bytes (a 289th beat)     Packet discarded, its remainin
 ``in_sop`` while a packet is open                 Open packet discarded, the beat starts a new packet      RX_DROPS
 ================================================  =======================================================  ============
 
+A beat with ``in_sop`` always starts a new packet, also in the discarded tail of an over-long packet.
 A discarded packet counts once in RX_DROPS and never in RX_PACKETS, and sends no cell.
 Every other packet counts in RX_PACKETS when its ``in_eop`` beat has been taken, including a packet that then gets no copy.
 
@@ -195,7 +196,7 @@ A cell is never read after its block has been reused: a block is freed only afte
 Throughput
 ~~~~~~~~~~
 
-While every destination has credit, the block sustains one beat per cycle at the ingress and one copy cell per cycle at the egress, whatever the mix of packet lengths.
+While every destination has credit, the block takes one cell every two cycles at the ingress, which is one beat per cycle for packets of an even number of beats, and sends one copy cell per cycle at the egress.
 For example, full-cell packets of 1 to 8 cells to groups of two destinations, or 64-byte packets to groups of two, run at both rates at once, at least 99% of the cycles over a long window.
 A group of more than two destinations limits the ingress instead, and unicast traffic limits the egress to one cell every two cycles.
 A destination without credit delays only its own copies, until the packets that wait for it fill the buffer or the queue of 16 packets.
@@ -230,6 +231,7 @@ Address  Name              Type  Reset        Description
 =======  ================  ====  ===========  ============================================================
 
 The counters are 32 bits, wrap, and are cleared only by a core reset. BANK_HAZARDS, CELL_MISMATCHES and CRC_ERRORS stay 0 in a working block.
+A counter read during traffic may trail the ports by a few cycles. At idle it is exact.
 
 STATUS.CORE_RESET is held in the AXI4-Lite domain. It is set while the core is in reset, stays set until you write 1 to it, and is 0 after an AXI4-Lite reset that the core did not share.
 After power-up it reads 1. STATUS.INIT_DONE is 1 while the core is out of reset and initialized. STATUS.TABLE_BUSY is TBL_CTRL.BUSY. STATUS.FREE_BLOCKS is the number of free blocks of four cells, 256 when the block is idle.
@@ -250,7 +252,7 @@ Table  Name              Index                  Data
 0      Copy list A       group (first entry)    bits 63:0 (DATA0, DATA1); DATA2 and DATA3 read as 0
 1      Copy list B       descriptor             bits 63:0, as for table A
 2      Template          destination            bits 127:0: first-cell template in 63:0, other cells in 127:64
-3      Sequence number   destination            bits 31:0, the number that the next cell will carry
+3      Sequence number   destination            bits 31:0, the number that the next cell will carry; DATA1 to DATA3 read as 0
 =====  ================  =====================  ========================================================
 
 BUSY is set from the write to TBL_CTRL until the access completes. While it is set, a write to TBL_CTRL, TBL_INDEX or TBL_DATA0..3 answers SLVERR and changes nothing. Reads are answered normally.
@@ -274,7 +276,7 @@ Where two requests meet on one register, table entry, destination or block, the 
 ===========================================================  =====================================================================
 Requests                                                     Outcome
 ===========================================================  =====================================================================
-A write and a read offered in the same cycle                 The write is taken first. The read is taken after the write's response and returns the written value.
+A write and a read offered in the same cycle                 The write is taken first. The read is taken after the write's response and returns the written value. A write is offered when ``axi_awvalid`` and ``axi_wvalid`` are both high.
 Template write against cells to that destination             The write takes effect between two issues. Cells issued before it carry the old template, cells issued after carry the new one, so a copy can change template between its cells.
 Sequence-number write against cells to that destination      The write takes effect between two issues. Cells issued after it count from the written value, cells issued before continue the old count.
 Sequence-number read against cells to that destination       It returns the number that the next cell issued after the read will carry.
@@ -306,6 +308,8 @@ Then ``eg_active``, ``in_ready`` and the AXI4-Lite readies rise, within 300 cycl
 An AXI4-Lite access that was taken and not yet answered when the core enters reset is answered with SLVERR (read data 0), without waiting for the core.
 No access is taken again until initialization is done. STATUS.CORE_RESET reads 1 from then on, until you clear it.
 A template write that is answered with SLVERR this way may or may not have been done.
+A template write still BUSY when the core enters reset may or may not be done.
+An access taken before the readies fall is answered with SLVERR (read data 0) and has no effect.
 
 AXI4-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~~

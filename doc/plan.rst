@@ -213,7 +213,7 @@ Clock tree
 
 The clock enters at the middle of the north edge and runs down the channel between the north banks to a root at the centre of the bank array.
 From there it is balanced to the five partition clock pins, allowing for each partition's own insertion delay, to the two top regions and to the top SRAM.
-Clock gates are integrated clock-gating cells with a test enable, behind the wrapper ``seg_clock_gate``.
+Clock gates are integrated clock-gating cells with a test enable. Synthesis inserts them, and the scan step ties their test enables to ``scan_en``.
 
 Power grid and IR drop
 ^^^^^^^^^^^^^^^^^^^^^^
