@@ -306,6 +306,7 @@ A template or sequence-number access is placed on ``cfg_*`` in a cycle with no i
 In practice the scheduler registers the request and withholds the issue of the next cycle, so ``cfg_valid`` and ``tbl_taken`` rise together exactly two cycles after ``tbl_valid``.
 The scheduler registers its inputs (reset, CREDIT_LIMIT, DEST_ENABLE and its writes, table requests, link answers and packet descriptors), and ``lr_*``, ``fr_*`` and ``tbl_taken`` come straight from registers.
 The ``lr_*`` register is refilled only once it is empty, so a link read can be requested every second cycle at most.
+A copy that reaches the end of a block before its link read has been picked keeps requesting the read of the block it left, and waits for the answer before it issues again.
 A credit return is matched against the 16 contexts one cycle ahead, and the counts of idle destinations are written back to the 256-entry array through registers that every read bypasses.
 The array is read in two cycles: the first registers one count from each of the 16 groups of 16 counters (selected by ``dest[3:0]``), the second selects the group by ``dest[7:4]`` and bypasses the pending writes.
 A return's read starts in its match stage and a candidate's read as it is loaded, so ``return_space`` and ``read_count`` keep the cycle timing of a one-cycle read.
@@ -499,8 +500,8 @@ The engine is ``seg_axi_engine``, instantiated inside ``seg_regs``.
 ``axi_awready`` and ``axi_wready`` rise together for one axi_clk cycle once both ``axi_awvalid`` and ``axi_wvalid`` are high, and ``axi_arready`` for one cycle once ``axi_arvalid`` is high and no write is offered.
 Each is the AND of its own register, ``core_active`` and ``~axi_rst``.
 ``axi_bvalid`` and ``axi_rvalid`` are the AND of their own register and ``~axi_rst``, so an answer that arrives on the edge that registers the AXI reset never shows at the port.
-An access is answered three axi_clk cycles after its acceptance.
+An access is answered three axi_clk cycles after its acceptance: ``axi_bvalid`` or ``axi_rvalid`` rises on the third axi_clk edge after the edge that takes the access.
 The core accepts a request on the first clk edge after the toggle changes, and only while ``req_pending`` is high and neither ``core_rst`` nor ``axi_rst`` is high; it registers that acceptance, takes the command into its own registers on the next clk edge, and answers two clk edges later.
 The acceptance is registered because the engine stands beside the AXI pins and the command registers beside the read select, and the clock gate of the command registers sees its clock about 200 ps before the registers do.
 The engine holds the request until it is answered, and an AXI reset reaches the engine's registers no sooner than the next axi_clk edge, so the command taken one cycle late is the one accepted.
-STATUS.CORE_RESET is set while ``core_rst`` is high or ``core_active`` is low, so it also reads 1 after both domains were reset together.
+STATUS.CORE_RESET is set while ``core_rst`` is high or ``core_active`` is low, and an AXI reset clears it only in its first axi_clk cycle, with the set taking priority, so it reads 1 after any core reset, whichever reset ends first.

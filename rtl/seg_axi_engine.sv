@@ -176,15 +176,24 @@ module seg_axi_engine (
   end
 
   // Keep STATUS.CORE_RESET, set through reset and initialization of the core, cleared by writing 1
+  // An AXI reset clears it only in its first cycle, so a core reset that ends
+  // while the AXI reset is still held stays recorded.
   logic status_clear;
+  logic axi_rst_seen;
+  logic axi_rst_start;
 
   assign status_clear = write_fire && axi_awaddr[15:2] == STATUS_WORD && axi_wstrb[0] && axi_wdata[0];
+  assign axi_rst_start = axi_rst && !axi_rst_seen;
+
+  always_ff @(posedge axi_clk) begin
+    axi_rst_seen <= axi_rst;
+  end
 
   always_ff @(posedge axi_clk) begin
     if (core_rst || !core_active) begin
       core_reset_flag <= 1'b1;
     end
-    else if (axi_rst || status_clear) begin
+    else if (axi_rst_start || status_clear) begin
       core_reset_flag <= 1'b0;
     end
   end

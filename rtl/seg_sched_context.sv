@@ -365,10 +365,12 @@ module seg_sched_context
   logic [3:0] link_index;
   logic [7:0] link_block;
 
+  // A context that left its block before its read was picked has no current
+  // block, and reads the link of the block it left, so it never waits forever.
   always_comb begin
     for (int c = 0; c < N; c++) begin
-      link_need[c] = valid[c] && current_ok[c] && !next_ok[c] && !link_wait[c] && !abandon[c]
-                     && remaining[c] > 8'(3'd4 - {1'b0, phase[c]});
+      link_need[c] = valid[c] && !link_wait[c] && !abandon[c]
+                     && (!current_ok[c] || (!next_ok[c] && remaining[c] > 8'(3'd4 - {1'b0, phase[c]})));
     end
   end
 

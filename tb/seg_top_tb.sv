@@ -863,18 +863,31 @@ module seg_top_tb;
       credit_limit = limit;
     endtask
 
-    // Reset both domains, as at power-up
-    task automatic power_up();
+    // Reset both domains, as at power-up, releasing axi_rst_n the given number of cycles after rst_n
+    task automatic power_up(input int axi_lag);
+      logic [31:0] status;
+      bench_axi_reset = 1;
       rst_n = 0;
       axi_rst_n = 0;
       adapter_reset = 1;
       repeat (20) @(negedge clk);
       rst_n = 1;
+      if (axi_lag > 0) begin
+        repeat (axi_lag) @(negedge clk);
+        if (!eg_active)
+          fail($sformatf("initialization not done %0d cycles after rst_n rose", axi_lag));
+        note($sformatf("core initialized, releasing axi_rst_n %0d cycles after rst_n", axi_lag));
+      end
       axi_rst_n = 1;
+      axi_completed = 0;
+      bench_axi_reset = 0;
       wait_active(1);
       note("reset done, initialization finished");
       expect_reg(REG_ID, 32'h5345_4701, 32'hFFFF_FFFF);
-      expect_reg(REG_STATUS, 32'h0100_0003, 32'h01FF_0007);
+      reg_read(REG_STATUS, status);
+      if ((status & 32'h01FF_0007) !== 32'h0100_0003)
+        fail($sformatf("STATUS reads %08x after power-up with axi_rst_n released %0d cycles after rst_n, expected CORE_RESET 1, INIT_DONE 1 and 256 free blocks",
+                       status, axi_lag));
       expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF);
       expect_reg(REG_CREDIT_LIMIT, 32'd8, 32'hFFFF_FFFF);
     endtask
@@ -1802,6 +1815,54 @@ module seg_top_tb;
         fail("copy list A[17] changed across an AXI reset");
     endtask
 
+    task automatic expect_core_reset(input bit expected, input string situation);
+      logic [31:0] status;
+      reg_read(REG_STATUS, status);
+      if (status[0] !== expected || status[1] !== 1'b1)
+        fail($sformatf("STATUS reads %08x %s, expected CORE_RESET %0d and INIT_DONE 1", status, situation, expected));
+    endtask
+
+    // Core resets that end while axi_rst_n is held low
+    task automatic core_reset_within_axi_reset();
+      // Core reset and initialization inside an AXI reset
+      note("core reset and initialization inside an AXI reset");
+      bench_axi_reset = 1;
+      axi_rst_n = 0;
+      repeat (10) @(negedge clk);
+      core_reset_pulse(8);
+      wait_active(1);
+      repeat (20) @(negedge clk);
+      axi_rst_n = 1;
+      axi_completed = 0;
+      bench_axi_reset = 0;
+      note("AXI reset released after the initialization");
+      expect_core_reset(1, "after a core reset inside an AXI reset");
+      reg_write(REG_STATUS, 32'h1);
+      expect_core_reset(0, "after CORE_RESET was cleared");
+      axi_reset_pulse(5);
+      expect_core_reset(0, "after an AXI reset alone with CORE_RESET cleared");
+
+      // AXI reset from the middle of the initialization to after it
+      note("AXI reset asserted during the initialization after a core reset");
+      core_reset_pulse(8);
+      repeat (100) @(negedge clk);
+      if (eg_active)
+        fail("initialization already done 100 cycles after a core reset");
+      bench_axi_reset = 1;
+      axi_rst_n = 0;
+      wait_active(1);
+      repeat (20) @(negedge clk);
+      axi_rst_n = 1;
+      axi_completed = 0;
+      bench_axi_reset = 0;
+      note("AXI reset released after the initialization");
+      expect_core_reset(1, "after an AXI reset that began during the initialization and ended after it");
+      axi_reset_pulse(5);
+      expect_core_reset(0, "after an AXI reset alone that began with CORE_RESET 1");
+      window_known = 0;
+      check_counters(0);
+    endtask
+
     task automatic run_axi_reset();
       int dests [$];
       int d;
@@ -1810,6 +1871,10 @@ module seg_top_tb;
       logic [31:0] status;
       int status_resp;
       logic [31:0] written;
+
+      // Power-up with the AXI reset held through the core's initialization
+      power_up(450);
+
       pick_dests(8, dests);
       configure(dests, 16);
       make_pair_groups(dests, 8, 16);
@@ -1888,11 +1953,14 @@ module seg_top_tb;
           fail($sformatf("read after an aborted read answered %0d with %08x, expected CONTROL 1", resp, data));
       end
       check_configuration(dests, 16);
+      expect_core_reset(0, "after AXI resets alone with CORE_RESET cleared");
       repeat (300) @(negedge clk);
       generating = 0;
       drain(10000);
       check_counters(0);
       check_sequences(dests);
+
+      core_reset_within_axi_reset();
     endtask
 
     // Wait until no packet may still take either copy list
@@ -1990,13 +2058,55 @@ module seg_top_tb;
       check_sequences(dests);
     endtask
 
+    // Wait for a number of cells to leave, then drain
+    task automatic expect_cells(input string what, input int cells_before, input int expected, input int limit);
+      int waited;
+      waited = 0;
+      while (model.tx_cells - cells_before < expected && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (model.tx_cells - cells_before != expected)
+        fail($sformatf("%s: %0d of %0d cells left within %0d cycles", what, model.tx_cells - cells_before, expected, limit));
+      drain(limit);
+    endtask
+
+    // Two copies of three-block packets to one destination with a deep credit level
+    // Each copy issues a cell in every cycle, and the next packet's copies take lower contexts,
+    // whose first link reads go ahead of the next link of the copy that is issuing.
+    task automatic twice_across_blocks();
+      int list [$];
+      int cells_before;
+      note("three 768-byte packets back to back to destination 40 listed twice, credit limit 63");
+      set_credit_limit(63);
+      set_template(40, 0);
+      set_enables({40}, 1);
+      list = {40, 40};
+      set_list(TABLE_A, 1, descriptor(list, 0, 1));
+      credit_delay = 4;
+      credit_jitter = 0;
+      give_credits(40, 63);
+      cells_before = model.tx_cells;
+      for (int n = 0; n < 3; n++)
+        void'(send_packet(32'h8000_0001, 768));
+      expect_cells("two copies of three 768-byte packets to destination 40", cells_before, 72, 2000);
+      check_counters(0);
+      set_enables({40}, 0);
+    endtask
+
     task automatic run_hot_bank();
       int dests [$];
       int pair_dests [$];
       int list [$];
       int twice;
       int taken;
-      pick_dests(8, dests);
+      int waited;
+      twice_across_blocks();
+
+      // Leave out destination 40, which keeps more credits than the limit set next
+      do
+        pick_dests(8, dests);
+      while (model.in_list(dests, 40));
       configure(dests, 8);
       list = dests[0:5];
       set_list(TABLE_A, 70, descriptor(list, 0, 1));
@@ -2035,6 +2145,35 @@ module seg_top_tb;
       repeat (600) @(negedge clk);
       release_held(dests[6]);
       drain(15000);
+
+      // Long packets to six destinations, the first five starved
+      // The copies of a packet take free contexts in list order and each reads its first link at once.
+      // The last copy alone has credit and issues a cell in every cycle, while the five lower
+      // contexts take the link-read port ahead of it.
+      note("packets of 21, 34 and 34 cells to six destinations, five of them starved, then two unicast packets");
+      for (int i = 0; i < 5; i++) begin
+        hold[dests[i]] = 1;
+        void'(send_packet(32'(dests[i]), 64 * credit_limit));
+      end
+      repeat (40 * credit_limit + 200) @(negedge clk);
+      taken = received[dests[5]];
+      void'(send_packet(32'h8000_0046, 21 * 64));
+      void'(send_packet(32'h8000_0046, 34 * 64));
+      void'(send_packet(32'h8000_0046, 34 * 64));
+      void'(send_packet(32'(dests[6]), 4 * 64));
+      void'(send_packet(32'(dests[7]), 4 * 64));
+      waited = 0;
+      while (received[dests[5]] - taken < 89 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (received[dests[5]] - taken != 89)
+        fail($sformatf("destination %0d, the one of six with credit, took %0d of its 89 cells within 3000 cycles",
+                       dests[5], received[dests[5]] - taken));
+      note("releasing starved destinations");
+      for (int i = 0; i < 5; i++)
+        release_held(dests[i]);
+      drain(6000);
 
       // Fill every block behind one starved destination, so the allocator runs dry
       note("9216-byte packets to a starved destination until no block is free");
@@ -2296,7 +2435,7 @@ module seg_top_tb;
     fork
       sw.agent();
     join_none
-    sw.power_up();
+    sw.power_up(0);
     case (test_name)
       "workload": sw.run_sustained(0);
       "cells64": sw.run_sustained(1);
