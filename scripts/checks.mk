@@ -43,19 +43,34 @@ copy-latency:
 	CHECKS_THREADS=$(CHECKS_THREADS) bash scripts/copy_latency.sh
 
 # Flat timing across the hierarchy: every level's routed netlist and parasitics,
-# setup at SS and hold at FF, in both modes
+# setup and hold at SS and hold at FF, in both modes; any negative slack fails
 FLAT_OUT := build/flat
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
-	  rm -f $(FLAT_OUT)/flat_$${mode}_$$corner.txt $(FLAT_OUT)/flat_$${mode}_$$corner.rpt; \
+	  checks=$$([ $$corner = SS ] && echo 2 || echo 1); \
+	  rm -f $(FLAT_OUT)/flat_$${mode}_$$corner.txt $(FLAT_OUT)/flat_$${mode}_$$corner*.rpt; \
 	  MODE=$$mode CORNER=$$corner OUT=$(FLAT_OUT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    sta -no_init -no_splash -exit flow/scripts/flat_timing.tcl > $(FLAT_OUT)/flat_$${mode}_$$corner.log 2>&1 \
 	    || { echo "flat-timing: $$mode $$corner did not finish, see $(FLAT_OUT)/flat_$${mode}_$$corner.log"; status=1; }; \
-	  test -s $(FLAT_OUT)/flat_$${mode}_$$corner.txt || status=1; \
 	  cat $(FLAT_OUT)/flat_$${mode}_$$corner.txt 2>/dev/null; \
-	done; done; exit $$status
+	  awk -v checks=$$checks -v name="$$mode $$corner" \
+	    '/^flat / { seen++; if ($$5 != "WNS" || $$6 !~ /^[-+0-9.]+$$/) bad++; else if ($$6 < 0) missed++ } \
+	     END { if (seen != checks || bad) { print "flat-timing: FAIL  " name ": " seen + 0 " of " checks " checks read"; exit 1 } \
+	           if (missed) { print "flat-timing: FAIL  " name ": negative slack"; exit 1 } }' \
+	    $(FLAT_OUT)/flat_$${mode}_$$corner.txt 2>/dev/null || status=1; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; exit $$status
+
+# The floorplan and scan check of every level's placed database
+.PHONY: floorplan-check
+floorplan-check:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for level in seg_bank seg_edit seg_top; do \
+	  $(MAKE) --no-print-directory -f flow/flow.mk $$level-check || status=1; \
+	  cp build/$$level/check.log $(CHECKS_OUT)/floorplan_$$level.log 2>/dev/null || status=1; \
+	done; exit $$status
 
 # The floorplan check, seen to fail on spoiled copies of the bank's placed database
 .PHONY: floorplan-bad-inputs

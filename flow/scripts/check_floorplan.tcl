@@ -184,11 +184,45 @@ if { $level == "seg_top" } {
     return [microns [expr { [$p yMin] - [$q yMax] }]]
   }
   foreach {a b axis} {u_bank0 u_bank1 x u_bank2 u_bank3 x u_bank0 u_bank2 y
-    u_bank1 u_bank3 y u_bank1 u_edit x} {
+    u_bank1 u_bank3 y} {
     set width [gap $a $b $axis]
     verdict [expr { $width >= 0 && $width <= $max_channel }] \
       [format "channel %s to %s %.2f um, at most %.1f" $a $b $width $max_channel]
   }
+
+  # Check the channel between the east banks and the east column
+  # It is the blocked strip along the banks' east edges. West of u_edit the
+  # column holds the scheduler's cells, so that gap is a placement region.
+  set bank1 [[$block findInst u_bank1] getBBox]
+  set bank3 [[$block findInst u_bank3] getBBox]
+  set edit_box [[$block findInst u_edit] getBBox]
+  set column_channel -1
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [$box xMin] == [$bank1 xMax] && [$box yMin] <= [$bank3 yMin] && [$box yMax] >= [$bank1 yMax] } {
+      set column_channel [microns [expr { [$box xMax] - [$box xMin] }]]
+    }
+  }
+  verdict [expr { $column_channel >= 0 && $column_channel <= $max_channel }] \
+    [format "channel u_bank1 and u_bank3 to the east column %.2f um, at most %.1f" $column_channel $max_channel]
+  verdict [expr { abs([$edit_box xMax] - [$core xMax]) <= $snap }] \
+    [format "u_edit flush with the core's east edge (%.3f um against %.3f um)" \
+      [microns [$edit_box xMax]] [microns [$core xMax]]]
+  set column_left [expr { [$bank1 xMax] + [ord::microns_to_dbu $column_channel] }]
+  set column_cells 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMin] >= $column_left && [$box xMax] <= [$edit_box xMin] \
+      && [$box yMin] >= [$edit_box yMin] && [$box yMax] <= [$edit_box yMax] } {
+      incr column_cells
+    }
+  }
+  verdict [expr { $column_cells > 0 }] \
+    [format "u_bank1 to u_edit %.2f um, a placement region of the east column holding %d cells" \
+      [gap u_bank1 u_edit x] $column_cells]
 }
 
 # Check scan: every flop a scan flop, enabled by scan_en, every clock gate too

@@ -1,9 +1,9 @@
 # Flat timing across the hierarchy, in OpenSTA
 # Reads each level's routed netlist and extracted parasitics (a partition's for
 # each of its instances), links the top with the partitions' own netlists in
-# place of their views, and times one mode at one corner: setup at SS, hold at
-# FF. It also reports the clock's insertion delay and skew over the registers
-# of every level, which sign-off's figures give for one level only.
+# place of their views, and times one mode at one corner: setup and hold at
+# SS, hold at FF. It also reports the clock's insertion delay and skew over the
+# registers of every level, which sign-off's figures give for one level only.
 # Environment: MODE (func or shift), CORNER (SS or FF), OUT (report folder).
 
 set mode $::env(MODE)
@@ -46,14 +46,19 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
+# Time setup and hold at SS, hold at FF
 set tag "${mode}_$corner"
-set report $out/flat_$tag.rpt
-set check [expr { $corner == "SS" ? "max" : "min" }]
-set worst [expr { 1e12 * [sta::worst_slack_cmd $check] }]
-set total [expr { 1e12 * [sta::total_negative_slack_cmd $check] }]
-set failing [sta::endpoint_violation_count $check]
-report_checks -path_delay $check -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $report
+set summaries {}
+foreach check [expr { $corner == "SS" ? {max min} : {min} }] {
+  set kind [expr { $check == "max" ? "setup" : "hold" }]
+  set worst [expr { 1e12 * [sta::worst_slack_cmd $check] }]
+  set total [expr { 1e12 * [sta::total_negative_slack_cmd $check] }]
+  set failing [sta::endpoint_violation_count $check]
+  report_checks -path_delay $check -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $out/flat_${tag}_$kind.rpt
+  lappend summaries [format "flat %-6s %-2s %-5s WNS %8.1f ps TNS %10.1f ps failing endpoints %d" \
+    $mode $corner $kind $worst $total $failing]
+}
 
 # Insertion delay and skew of each clock over the registers of each level
 # The latency of each register's active edge is taken midway between early and
@@ -83,15 +88,9 @@ dict for {name pins} [::clock_arrival::latencies] {
   }
 }
 
-set summary [format "flat %-6s %-2s %s WNS %8.1f ps TNS %10.1f ps failing endpoints %d" \
-  $mode $corner [expr { $check == "max" ? "setup" : "hold" }] $worst $total $failing]
 set file [open $out/flat_$tag.txt w]
-puts $file $summary
-foreach line $lines {
+foreach line [concat $summaries $lines] {
   puts $file $line
-}
-close $file
-puts $summary
-foreach line $lines {
   puts $line
 }
+close $file
