@@ -34,7 +34,7 @@ signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk NUM_THREADS=$(NUM_THREADS) \
 	  seg_bank-gds seg_edit-gds seg_top-gds || status=1; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
-	for check in flat-timing slvt-share ir-top ir-total copy-latency xcheck; do \
+	for check in floorplan-check flat-timing slvt-share ir-top ir-total copy-latency xcheck scan-sim; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -129,7 +129,7 @@ $(1)-final_image: build/$(1)/final.odb
 	$$(call flow_stage_env,$(1)) STAGE=final flow/scripts/run_stage.sh build/$(1)/final_image.log flow/scripts/image.tcl
 	klayout -zz -r flow/scripts/image.py -rd boxes=build/$(1)/final_boxes.txt -rd png=runs/$(1)_final.png
 
-# Scan chains stitched by location on the placed database, and their shift simulation
+# Scan chains stitched by location on the placed database
 build/$(1)/scan_stitch.sum: build/$(1)/place.odb flow-force
 	$$(call flow_fingerprint,build/$(1)/place.odb flow/scripts/scan_stitch.tcl flow/scripts/load.tcl flow/scripts/floorplan.tcl,)
 
@@ -250,7 +250,10 @@ $(1)-clock_latency: build/$(1)/final.odb
 .PHONY: $(1)-scan_stitch $(1)-scan_sim
 $(1)-scan_stitch: build/$(1)/scan_stitch.odb
 
-$(1)-scan_sim: build/$(1)/scan_stitch.odb
+# Scan shift simulation of the final netlist, the partitions' linked in at the top
+# It depends on no file, since a database prerequisite would start a flow run.
+# The script fails instead when a final netlist or stitching report is missing.
+$(1)-scan_sim:
 	bash tests/scan/run_scan_shift.sh $(1)
 
 endef
@@ -268,8 +271,9 @@ ci-bank:
 	$(MAKE) --no-print-directory -f flow/flow.mk build/seg_bank/global_place.odb
 	$(call flow_stage_env,seg_bank) STAGE=global_place flow/scripts/run_stage.sh build/seg_bank/ci_check.log flow/scripts/check_floorplan.tcl
 
-# The top's black boxes take their ports from the stitched partitions
-seg_top-scan_sim: build/seg_bank/scan_stitch.odb build/seg_edit/scan_stitch.odb
-
+# Scan shift simulation of every level, going on past a failing level
 .PHONY: scan-sim
-scan-sim: $(foreach level,$(FLOW_LEVELS),$(level)-scan_sim)
+scan-sim:
+	@status=0; for level in $(FLOW_LEVELS); do \
+	  bash tests/scan/run_scan_shift.sh $$level || status=1; \
+	done; exit $$status

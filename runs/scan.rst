@@ -57,18 +57,49 @@ sqrt(3 x area / flops)  5,517           1,001
 Shift simulation
 ----------------
 
-``tests/scan/run_scan_shift.sh <level>`` simulates the stitched netlist with Icarus, holding ``test_mode`` and ``scan_en`` high.
+``tests/scan/run_scan_shift.sh <level>`` simulates the level's final netlist, ``build/<level>/final.v``, with Icarus, holding ``test_mode`` and ``scan_en`` high.
+That netlist is written after the clock tree's hold repair and the ECO stages, so the buffers and delay cells they put in front of SI pins are in it.
+``make -f flow/flow.mk <level>-scan_sim`` runs one level. ``make scan-sim`` runs all three and fails if any of them fails, and ``make signoff`` runs it among its checks.
+Neither target depends on a database, so neither starts a flow run.
 Cell models are written at run time from the kit's typical Liberty by ``tests/scan/cell_models.py`` into ``build/scan_sim/``. SRAMs use the models in ``rtl/macros``.
-At the top, ``u_bank0`` to ``u_bank3`` and ``u_edit`` are black boxes made from their ports alone, so the top run covers chains 40 to 47, and chains 0 to 39 run at the partition levels.
+
+At the top the final netlists of ``seg_bank`` and ``seg_edit`` are linked in, and all 48 chains are shifted through the top's ``scan_in[47:0]`` and ``scan_out[47:0]``.
+The partitions' chains take their lengths and inversions from the partitions' own stitching reports:
+
+==========  ===========  =====================
+Top bits    Instance     Chains
+==========  ===========  =====================
+0 to 7      ``u_bank0``  ``seg_bank`` 0 to 7
+8 to 15     ``u_bank1``  ``seg_bank`` 0 to 7
+16 to 23    ``u_bank2``  ``seg_bank`` 0 to 7
+24 to 31    ``u_bank3``  ``seg_bank`` 0 to 7
+32 to 39    ``u_edit``   ``seg_edit`` 0 to 7
+40 to 47    ``seg_top``  its own, 47 on ``axi_clk``
+==========  ===========  =====================
+
+The testbench drives ``axi_clk`` from the same clock as ``clk``. No chain crosses between the two clocks, so this changes no chain.
+
+Before compiling, ``tests/scan/scan_chains.py`` checks that the scan flops of every netlist are exactly the flops of its level's ``scan_stitch.order``, and that each chain's length in ``scan_stitch.rpt`` matches its count in the order.
+A missing final netlist, stitching report or order file fails the run, and the message names the make target that writes it.
+``--netlist FILE`` simulates another netlist of the level in place of ``final.v``, such as ``build/seg_top/scan_stitch.v`` while the top's flow is still running.
 
 Each chain receives 512 bits: a walking one, a walking zero and a 16-bit LFSR stream.
 The testbench compares ``scan_out`` with the input delayed by the chain length from the report, inverted when the count of inversions is odd, and prints one line per chain::
 
-  scan: chain 44 length 1451: 512 bits checked, 0 mismatches, pass
-  scan shift seg_top: PASS, 0 of 8 chains failed
+  scan: chain 19 length 492: 512 bits checked, 0 mismatches, pass
+  scan shift seg_top: PASS, 0 of 48 chains failed
 
 Flop outputs change 50 ps after the clock, so a flop behind a clock gate still captures the old value of its neighbour on the ungated clock.
 Every gate has a 1 ps inertial delay, which keeps zero-delay glitches in the CRC trees from slowing the run.
+
+Two options build a bad input. ``--break-link CHAIN`` ties low the SI pin of the chain's middle flop, and ``--wrong-length CHAIN`` expects the chain one flop longer than stitched.
+At the top ``CHAIN`` is the scan bit, so bits 0 to 39 name a partition's chain as seen from the top.
+A cut there goes into a renamed copy of the partition that only that instance takes, so the other instances keep their chains.
+
+Stitched netlists
+~~~~~~~~~~~~~~~~~
+
+These runs simulated each level's ``scan_stitch.v``, with the partitions as black boxes at the top, which left the top run with chains 40 to 47.
 
 ==========================  ======  =======  ======
 Run                         Cycles  Result   Time
@@ -92,11 +123,58 @@ seg_edit, chain 7 expected 134 long         FAIL, chain 7 with 246 of 512 bits w
 seg_top, chain 44 expected 1,452 long       FAIL, chain 44 with 222 of 512 bits wrong
 ==========================================  ===========================================
 
+Final netlists
+~~~~~~~~~~~~~~
+
+Both partitions were rebuilt from the committed files at ``9a0e7e6`` and their final netlists simulated with ``make -f flow/flow.mk seg_bank-scan_sim`` and ``make -f flow/flow.mk seg_edit-scan_sim``, beside the top's flow and the bank's sign-off.
+Every scan flop of the stitching order is in each netlist, and no other.
+In the final netlists a ``BUFx2`` drives 1,958 of the bank's 3,932 SI pins and 74 of the edit partition's 1,057, where ``scan_stitch.v`` has none.
+
+=========  ======  ==========  ======  ===========================
+Level      Cycles  Mismatches  Result  Time, set-up and compile
+=========  ======  ==========  ======  ===========================
+seg_bank   1,004   0           PASS    34 s, 8 s
+seg_edit   645     0           PASS    7 s, 5 s
+=========  ======  ==========  ======  ===========================
+
+The bad inputs fail on the final netlists:
+
+================================================  ===================================  ======
+Command                                           Result                               Time
+================================================  ===================================  ======
+``run_scan_shift.sh seg_edit --break-link 3``     FAIL, chain 3 with 276 of 512 wrong  8 s
+``run_scan_shift.sh seg_edit --wrong-length 7``   FAIL, chain 7 with 246 of 512 wrong  8 s
+``run_scan_shift.sh seg_bank --break-link 3``     FAIL, chain 3 with 276 of 512 wrong  39 s
+================================================  ===================================  ======
+
+The cuts were at flop 66 of 132 (``i1_cfg_wdata[113]``) in the edit partition and at flop 246 of 492 (``data_payload[13]``) in the bank.
+The other seven chains passed in each of these runs.
+
+The top's final netlist is not written yet, since its flow is past scan stitching and still running.
+So the top was simulated on its stitched netlist from that flow with both partitions' final netlists linked in, with ``--netlist build/seg_top/scan_stitch.v``.
+Its own chains there hold 1,565 or 1,566 flops (40 to 46) and 97 (47, ``axi_clk``), and no buffer drives any of its SI pins yet.
+
+================================  ======  ==========  ======  ===========================
+Top run                           Cycles  Mismatches  Result  Time, set-up and compile
+================================  ======  ==========  ======  ===========================
+48 chains                         2,078   0           PASS    382 s, 27 s
+``--break-link 19``               2,078   246         FAIL    374 s, 31 s
+``--break-link 44``               2,078   260         FAIL    365 s, 32 s
+``--wrong-length 35``             2,078   232         FAIL    381 s, 29 s
+================================  ======  ==========  ======  ===========================
+
+Bit 19 is ``u_bank2`` chain 3, cut at flop 246 of 492 in that instance alone, and bit 44 is the top's chain 44, cut at flop 783 of 1,566 (``u_regs/counter[0][29]``).
+Bit 35 is ``u_edit`` chain 3. Each bad input failed its own chain only, and the other 47 passed.
+The runs were made one, then two at a time, beside the top's flow on 14 threads.
+
+``make scan-sim`` passes ``seg_bank`` (41 s) and ``seg_edit`` (10 s) and fails at the top with ``build/seg_top/final.v is missing``, as it should until the top's flow has finished.
+
 Open points
 -----------
 
 The scan path has no hold margin yet. SI pins connect straight to the previous flop's QN, and a top chain carries up to 4.4 mm of wire, so clock-tree synthesis and hold repair must run on ``scan_stitch.odb``.
 The shift simulation has no timing beyond the fixed delays above, so it shows connectivity and order, not shift timing at 100 MHz.
+The top's final netlist, with the buffers and delay cells of its clock tree, ECO, timing ECO and final ECO on the scan paths, has not been simulated yet.
 
 The ``axi_clk`` chain is 96 flops long against 1,451 for the ``clk`` chains, which is what keeping the clocks apart costs.
 Joining them would need a lockup latch and shorten the longest chain by about 12%.

@@ -126,18 +126,6 @@ def cell_model(name, text, start, end):
     return "\n".join(lines)
 
 
-def port_stub(module, path):
-    """Keep a module's ports and drop its contents, so it stands as a black box."""
-    text = read_text(path)
-    match = re.search(r"^\s*module\s+" + re.escape(module) + r"\s*\((.*?)\);(.*?)^\s*endmodule", text, re.M | re.S)
-    if not match:
-        raise ValueError(f"no module {module} in {path}")
-    declarations = re.findall(r"^\s*((?:input|output|inout)\b[^;]*;)", match.group(2), re.M)
-    lines = [f"module {module} ({' '.join(match.group(1).split())});"]
-    lines += ["  " + " ".join(line.split()) for line in declarations]
-    return "\n".join(lines + ["endmodule", ""])
-
-
 def netlist_cells(paths):
     cells = set()
     declared = set()
@@ -154,14 +142,10 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--known", nargs="*", default=[], help="modules given elsewhere")
-    parser.add_argument("--stub", nargs="*", default=[], metavar="MODULE=NETLIST",
-                        help="modules to model by their ports alone")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    stubs = dict(item.split("=", 1) for item in arguments.stub)
-    wanted = [cell for cell in netlist_cells(arguments.netlist)
-              if cell not in arguments.known and cell not in stubs]
+    wanted = [cell for cell in netlist_cells(arguments.netlist) if cell not in arguments.known]
     print(f"cell_models: {len(wanted)} cell types in {' '.join(arguments.netlist)}")
 
     # Index the cells of the kit's typical libraries
@@ -176,7 +160,7 @@ def main():
                 found[match.group(1)] = (text, match.start())
         del text
 
-    models = [port_stub(module, path) for module, path in stubs.items()]
+    models = []
     missing = []
     for cell in wanted:
         if cell in found:

@@ -113,9 +113,6 @@ module scan_shift_tb;
       if (chain_length[chain] > longest) begin
         longest = chain_length[chain];
       end
-      $display("scan: %s chain %0d, scan_in[%0d] to scan_out[%0d], %0d flops, %0d inversions", level,
-               chain_port[chain], chain_port[chain], chain_port[chain], chain_length[chain],
-               chain_inversions[chain]);
     end
     $display("scan: shifting %0d bits through %0d chains, %0d cycles with scan_en and test_mode high",
              PATTERN_BITS, chain_count, longest + PATTERN_BITS);

@@ -33,7 +33,7 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Plain channels | at most 12 um | 11.88 um | floorplan check |
 | SLVT share | at most 32% | 4.6% of the routed top's cells (thirteenth run), 0.1% in the routed edit partition, 0.2% in the routed bank | `make slvt-share` |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); seg_top by the project's own check (`make ir-top`, blocks fed along their pins) **1.21%** on the thirteenth run (1.22% on the eleventh), and 1.61% with a partition's own drop (`make ir-total`); sign-off's ir check, whose block model feeds each partition at its pins' midpoints (design review R-21), reads 4.26% VDD and 4.24% VSS | `runs/signoff.rst` |
-| Scan | 48 chains | 48 chains stitched by location; shift simulation passes at every level on the runs that `runs/scan.rst` names, the top's eight chains again on the ninth top run's stitched netlist (2,078 cycles, 0 mismatches), which the tenth to thirteenth runs kept (their ECOs add delay cells in front of some scan inputs) | `runs/scan.rst` |
+| Scan | 48 chains | 48 chains stitched by location. The shift simulation (`make scan-sim`, run by `make signoff`) runs on each level's final netlist, and at the top all 48 chains shift through the top's pins with the partitions' final netlists linked in. Both partitions' final netlists pass with 0 mismatches, and so do all 48 chains of the top's stitched netlist from its current flow run linked with them (2,078 cycles). The top's final netlist has not been simulated | `runs/scan.rst` |
 | Testbench | every run passes, under 40 s | 12 runs pass in 2.0 s of run time (`make bench` at `3a3bec4`, both rates 99.9% or more); gate-level runs of the routed partitions and of the thirteenth top run pass in sign-off | `make bench` |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.3% (top), 100% (bank), 100% (edit), sign-off's runs on `bca4117` | `signoff run ... --only coverage` |
 | Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 29 of 30 and 20 of 20; seg_bank 29 of 30 and 18 of 20; seg_edit 29 of 30 and 19 of 20 (sign-off's runs on `bca4117`) | `signoff run ... --only bench,mutants` |
@@ -105,6 +105,7 @@ Other targets:
 | `make model` | the two Murphi models (outside CI) |
 | `make -f flow/flow.mk <level>-place` | synthesis, scan swap, floorplan, power grid and placement of one level |
 | `make -f flow/flow.mk <level>-scan_stitch` | scan chains stitched by location on the placed database |
+| `make scan-sim`, `make -f flow/flow.mk <level>-scan_sim` | the scan shift simulation of every level's final netlist, or of one level's, with the partitions' final netlists linked in at the top (`tests/scan/run_scan_shift.sh`) |
 | `make -f flow/flow.mk <level>-gds` | clock tree, global and detailed routing, the ECO stage and the GDS of one level (the top builds both partitions first, and adds its timing ECO, route fix and final ECO after the ECO stage) |
 | `make handoff` | the hand-off views of every level in `build/handoff/<level>/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes |
 | `make floorplan-bad-inputs` | the floorplan check on spoiled copies of the bank's placed database (a macro past the core edge, a macro turned), each of which it must reject |
