@@ -890,6 +890,7 @@ module seg_top_tb;
                        status, axi_lag));
       expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF);
       expect_reg(REG_CREDIT_LIMIT, 32'd8, 32'hFFFF_FFFF);
+      expect_reg(REG_TBL_CTRL, 32'h0, 32'hFFFF_FFFF);
     endtask
 
     task automatic wait_active(input bit adapter_too);
@@ -1726,6 +1727,7 @@ module seg_top_tb;
       int list [$];
       wait_active(1);
       expect_reg(REG_STATUS, 32'h3, 32'h7);
+      expect_reg(REG_TBL_CTRL, 32'h0, 32'hFFFF_FFFF);
       reg_write(REG_STATUS, 32'h1);
       window_known = 0;
       set_credit_limit(limit);
