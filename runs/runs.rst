@@ -361,6 +361,26 @@ Area is the core (die for the top) of the floorplan the run used.
      - 0
      - 0
      - core 139.6 x 141.5
+   * - ``seg_top_route.rst``, fifteenth run, the mended RTL
+     - seg_top
+     - ``f0a6610``
+     - detailed routing (flow at ``bf27e01``), ECO stage running
+     - +26.3 (flow, detailed routing's extraction); +5.6 placed
+     - 0
+     - not read after routing
+     - 1,037
+     - 0
+     - die 465.6 x 301.3
+   * - ``signoff.rst``, both partitions rebuilt for the fifteenth top run
+     - seg_bank and seg_edit
+     - ``bca4117`` (unchanged at ``f0a6610``)
+     - routed, ECO, GDS, SIGNOFF PASS
+     - +37.2 and +64.2 (sign-off)
+     - 0
+     - +4.9 and +6.7 ps (sign-off)
+     - 0
+     - 0
+     - cores 139.6 x 141.5 and 53.5 x 133.9
 
 Other records: ``signoff.rst`` (the whole sign-off runs), ``scan.rst`` (chains stitched by location and the shift simulation at every level).
 The two Murphi models and the testbench are described in the specification's section on protocol models and in the review table.

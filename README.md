@@ -11,41 +11,44 @@ The documents in `doc/` are the design specification, the interface (every port 
 
 ## Targets and results
 
-Layout figures are from the thirteenth top run (RTL at `bca4117`: the tenth run's routed database, made by the committed flow from the clock tree at `47dea0b`, taken through the timing ECO and route fix of the twelfth run and the final ECO stage, whose scripts `56c0e96` committed) and from both partitions rebuilt by the flow at `4cc1b05` on the same RTL, whose partition stages have not changed since; bench figures are from `3a3bec4`, unless the row names another run.
-The thirteenth run's databases went with the machine; the fourteenth run rebuilds every level by `make` from the committed files (flow at `5fcfa19`, and `8ff4bf7` from the final ECO on), and had passed its timing ECO and route fix (setup -65.6 ps and hold -21.1 ps on the route fix's extraction, one routing marker) when this was written, so it has no final database or sign-off yet (`runs/seg_top_route.rst`).
+The RTL is at `f0a6610`, where the copy scheduler's link reads and STATUS.CORE_RESET were mended, and the testbench at `bf27e01`. Both partitions' netlists are unchanged by that commit, and their figures are from their rebuild and sign-off on it. The top on this RTL is the fifteenth run, built by `make` from the committed files, which had passed detailed routing and was in its ECO stage when this was written, so it has no final database or sign-off yet (`runs/seg_top_route.rst`). The top's sign-off figures below are from the thirteenth run, on the RTL before the mends (`bca4117`), and stand as the best figures of the top's layout method until the fifteenth run is signed off; bench figures are from `bf27e01`, unless the row names another run.
+The thirteenth and fourteenth runs' databases went with the machine before this one.
 Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty and ideal clocks, so it is not a sign-off figure; sign-off figures say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup WNS | 941.18 ps period (placement target: WNS no worse than about -47 ps) | seg_bank +87.6 ps, seg_edit +93.7 ps, seg_top -27.7 ps (ninth run's placement, which the tenth run kept; -54.4 ps in the eighth) | `runs/partitions_route.rst`, `runs/seg_top_route.rst` |
+| Core clock, placed setup WNS | 941.18 ps period (placement target: WNS no worse than about -47 ps) | seg_bank +87.6 ps, seg_edit +93.7 ps, seg_top +5.6 ps (fifteenth run; +26.3 ps on detailed routing's own extraction, with no routing marker) | `runs/partitions_route.rst`, `runs/seg_top_route.rst` |
 | Core clock, sign-off | setup and hold met in both modes at every corner | seg_edit +64.2 ps setup, +6.7 ps hold (SIGNOFF PASS); seg_bank +37.2 ps setup, +4.9 ps hold (SIGNOFF PASS); both again on `bca4117`; seg_top thirteenth run: **-61.1 ps setup** at SS (218 endpoints, TNS -3.5 ns; -88.7 ps in the eleventh, -176.9 ps in the tenth), outputs met, **-1.3 ps hold** at FF (2 endpoints; met at SS and TT), 106 pins over the slew limit (155 in the eleventh), port skew met at SS and **49.2 ps at TT, 49.5 ps at FF** against 47.1 ps (63.7 ps in the eleventh), clock slew met; **2 routing markers**; DRC (in the 292 windows that the tool drew) and LVS clean; SIGNOFF FAIL on the routing markers in the whole run, OPEN for routing with its pending row (`--only routing`), not signed off | `runs/signoff.rst`, `runs/signoff.csv` |
 | Copy rate, sustained workload | at least 99% | 99.9% | `make bench`, run `workload` |
 | Ingress rate, sustained workload | at least 99% | 100.0% | `make bench`, run `workload` |
 | Both rates, 64-byte packets | at least 99% | 100.0%, 100.0% | run `cells64` |
 | Both rates, 9,216-byte packets back to back | at least 99% | 100.0%, 100.0% | run `long_packets` |
-| Both rates at write-buffer depths 1, 2, 3 | at least 99% | 99.9% and 100.0% at each | `make depth-sweep` |
+| Both rates at write-buffer depths 1, 2, 3 | at least 99% | 100.0% and 100.0% at each (`bf27e01`) | `make depth-sweep` |
 | Copy issue to east edge | at most 7 cycles | 6 cycles | `make copy-latency`, and an RTL assertion in every run |
 | Cells, seg_bank (x4) | estimate 19,000 | 13,920 at synthesis (depth 3) | `runs/seg_bank_place.rst`, sign-off |
 | Cells, seg_edit | estimate 20,000 | 3,437 at synthesis | `runs/seg_edit_place.rst` |
-| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **54,368** at synthesis (RTL at `bca4117`); 58,135 placed in the ninth run, 76,818 routed in the tenth, 77,319 in the eleventh and 77,460 in the thirteenth with hold and repair buffers; sign-off counts 49,646 without buffers and ties | `runs/seg_top_route.rst` |
+| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **54,254** at synthesis (`f0a6610`), 57,945 placed in the fifteenth run; the thirteenth run (`bca4117`, 54,368 at synthesis) had 77,460 routed with hold and repair buffers, which sign-off counted as 49,646 without buffers and ties | `runs/seg_top_route.rst` |
 | Starting utilization | 53% in both partitions | seg_edit 52.0%, seg_bank **45.2%** (its port pins need a taller band to route, design review R-17) | floorplan check |
 | Die | rectangle, 1.2 to 1 | **465.588 x 301.320 um (1.55 to 1)**, 140,291.0 um2; routed with no marker left in the tenth and the eleventh run, 2 in the thirteenth (61 in the ninth, 1,899 in the eighth) | `runs/seg_top_route.rst` |
-| Plain channels | at most 12 um | 11.88 um | floorplan check |
+| Plain channels | at most 12 um | 11.88 um between the banks and from the east banks to the east column; `u_edit` stands flush with the core's east edge, 71.8 um from `u_bank1` across the column's placement region (fifteenth run) | `make floorplan-check` |
 | SLVT share | at most 32% | 4.6% of the routed top's cells (thirteenth run), 0.1% in the routed edit partition, 0.2% in the routed bank | `make slvt-share` |
 | Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); seg_top by the project's own check (`make ir-top`, blocks fed along their pins) **1.21%** on the thirteenth run (1.22% on the eleventh), and 1.61% with a partition's own drop (`make ir-total`); sign-off's ir check, whose block model feeds each partition at its pins' midpoints (design review R-21), reads 4.26% VDD and 4.24% VSS | `runs/signoff.rst` |
 | Scan | 48 chains | 48 chains stitched by location. The shift simulation (`make scan-sim`, run by `make signoff`) runs on each level's final netlist, and at the top all 48 chains shift through the top's pins with the partitions' final netlists linked in. Both partitions' final netlists pass with 0 mismatches, and so do all 48 chains of the top's stitched netlist from its current flow run linked with them (2,078 cycles). The top's final netlist has not been simulated | `runs/scan.rst` |
-| Testbench | every run passes, under 40 s | 12 runs pass in 2.0 s of run time (`make bench` at `3a3bec4`, both rates 99.9% or more); gate-level runs of the routed partitions and of the thirteenth top run pass in sign-off | `make bench` |
+| Testbench | every run passes, under 40 s | 12 runs pass in 4.0 s of run time (`make bench` at `bf27e01`, both rates 99.9% or more); gate-level runs of the routed partitions pass in sign-off | `make bench` |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.3% (top), 100% (bank), 100% (edit), sign-off's runs on `bca4117` | `signoff run ... --only coverage` |
-| Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 29 of 30 and 20 of 20; seg_bank 29 of 30 and 18 of 20; seg_edit 29 of 30 and 19 of 20 (sign-off's runs on `bca4117`) | `signoff run ... --only bench,mutants` |
+| Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 29 of 30 and 20 of 20 (`bf27e01`); seg_bank 29 of 30 and 18 of 20; seg_edit 29 of 30 and 19 of 20 (partitions' sign-off on `f0a6610`) | `signoff run ... --only bench,mutants` |
 
 ## What is closed and what is open
 
 The design is not signed off as a whole. Both partitions pass sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`), again on the RTL at `bca4117`, which their designs include. The top's best layout is the thirteenth run: the tenth run's routed database (the committed flow from the clock tree to GDS) taken through the timing ECO and route fix of the twelfth run and a final ECO stage that resizes clock buffers, buffers early port registers and two slow clock pins, and adds delay cells, all chosen on the extraction that sign-off reads and routed with every other wire kept. Its whole sign-off run leaves size, ir, slack, clocks, electrical and record open, each under its row in `signoff/pending` (`runs/signoff.rst`): setup is -61.1 ps (-88.7 ps in the eleventh run), hold -1.3 ps at FF on two endpoints, port skew passes at SS and misses by about 2 ps at TT and FF, and clock slew passes. Two routing markers in the vertical channel, left since the twelfth run's timing ECO, failed its routing check, so the whole run's verdict is SIGNOFF FAIL; a pending row now lists them, and the routing check run again on its own with that row reads OPEN. DRC (in the 292 windows that the tool drew), LVS and the rtl check pass.
 
-RTL freeze: the RTL is frozen at `bca4117`. Placed setup of the top is -27.7 ps (within 5% of the period), and the paths that still miss after routing carry the top clock tree's skew and hold buffers (below), not RTL depth. Outlines from the ninth run, kept by the tenth to thirteenth: `seg_bank` 141.804 x 143.640 um, `seg_edit` 55.620 x 136.080 um, die 465.588 x 301.320 um (140,291.0 um2). The die's width follows the top's synthesized cell area, so it stays fixed only while the RTL does.
+RTL freeze: the RTL is frozen at `f0a6610`. Placed setup of the top is +5.6 ps in the fifteenth run. Outlines: `seg_bank` 141.804 x 143.640 um, `seg_edit` 55.620 x 136.080 um, die 465.588 x 301.320 um (140,291.0 um2). The die's width follows the top's synthesized cell area, so it stays fixed only while the RTL does.
 
 Closed:
 
+* A copy that issues the last cell of a block before its link read is picked now requests the read of the block it left and resumes (`f0a6610`); the run `hot_bank` sends two copies of three 768-byte packets to one destination at limit 63 (72 cells, 44 before the mend) and a six-destination case with five destinations starved.
+* STATUS.CORE_RESET reads 1 after every core reset, also one that ends while `axi_rst_n` is held (`f0a6610`); the run `axi_reset` covers power-up with `axi_rst_n` released 450 cycles after `rst_n`, a core reset inside an AXI reset, and an AXI reset that starts during the initialization.
+* `make signoff` runs the floorplan check of every level (`make floorplan-check`) and the scan shift simulation of every level's final netlist, the top's with all 48 chains through its pins (`make scan-sim`); `make flat-timing` times hold at SS as well and fails on negative slack.
 * The specification, the interface, the unit contract, the integration notes and the review table (DR-1 to DR-11, R-12 to R-16 from the second review, R-17 and R-18 from routing, R-19 from a mutant, R-20 from a reset run, R-21 from the top's IR analysis, R-22 and R-23 from the top's sign-off and eighth layout run).
 * Two Murphi models (`make model`), the RTL at full size with all 25 macros, the reference model and the self-checking testbench (12 runs, both sustained rates at 99.9% or more).
 * The segmenter decides from its own registers (R-23): a two-entry free-block prefetch filled by the allocator against credits, a local count of the hand-over queue, and the ending packet registered before the queue appends it. The unit benches, the 12 runs (64-byte rate 100%), the depth sweep, the four-state check, coverage and mutants pass on it; a lone-packet phase in `unicast_mix` fails the one mutant of the change that survived the first mutation run.
@@ -57,7 +60,7 @@ Closed:
 * The top from its clock tree to GDS by `make` with the committed scripts (tenth run, about 2.5 hours on 8 to 14 threads): routing, DRC and LVS clean, the partitions' clock pins within 25 ps of their targets (45 ps late in the ninth run, before `114d20f`), and the ECO stage routing every net again to no marker in ten rounds.
 * The top's timing ECO (`flow/scripts/timing_eco.tcl`) and route fix (`flow/scripts/route_fix.tcl`), run on the tenth run's routed database (eleventh run, 75 and 31 minutes on 14 threads): hold cells on failing setup paths shrunk (166), setup paths sized (489 kept), slew drivers sized (120), delay cells at hold endpoints (501), every net routed again, and the 59 markers left cleared by the route fix; the extraction read back gave sign-off's setup and hold figures exactly on the tenth and eleventh runs.
 * The timing ECO of the twelfth run (every net size, long two-pin nets split) and a final ECO stage after the route fix (`flow/scripts/final_eco.tcl`, `flow/scripts/final_eco_route.tcl`; thirteenth run, 3 and 26 minutes on 12 threads): on the extraction, nine clock buffers resized toward the mean of the port registers, nine early port registers and two slow clock pins behind buffers of their own, 104 delay cells; then, in a session that does not extract, the cells added and only their 241 nets and the nets at the route fix's markers routed again, every other wire kept. Setup went from -71.9 ps to -61.1 ps and hold at FF from -19.7 ps to -1.3 ps at sign-off; port skew and clock slew pass at SS.
-* Both partitions rebuilt again from the committed files for the fourteenth top run and signed off with the same figures (SIGNOFF PASS, `runs/signoff.rst`); the top's placement and clock tree repeated the ninth and tenth runs' figures.
+* Both partitions rebuilt from the committed files for the fifteenth top run and signed off with the same figures as before (SIGNOFF PASS, `runs/signoff.rst`).
 * The final ECO judges the port registers at SS, TT and FF against each corner's mean (`8ff4bf7`), since sign-off judges every corner and the thirteenth run, balanced at SS alone, missed at TT and FF; its first session was tried on the fourteenth run's ECO-stage database and runs in under five minutes.
 * Hand-off views of every level (`make handoff`: GDS, LEF, Liberty at SS, TT and FF written one corner per session, netlist, SPEF and the SDC of both modes, in `build/handoff/`), written for the partitions and the thirteenth top run on the machine before this one; they were not written again this time.
 * Every register's clock latency on the clock-tree stage's estimate, on the global route and extracted (`make -f flow/flow.mk seg_top-clock_latency`, `runs/seg_top_route.rst`).
@@ -72,7 +75,8 @@ Open:
 * **Top timing and electrical, thirteenth run:** setup -61.1 ps at SS (218 endpoints, TNS -3.5 ns; the credit unit's clock gate enable from `u_sched/en_word[2]`, launched on a far leaf of the register tree), hold -1.3 ps at FF on two endpoints (`u_sched/u_context/hq_bytes[5]`, where the smallest delay cell would break setup), and 106 pins over the slew limit on the write buses through the channels' crossing (the worst 0.97 ns), routed on M2 and M3 through the vertical channel, where the strongest driver is not enough and a repeater at the midpoint would sit over a bank.
 * **Top routing, thirteenth run:** two metal spacing markers in the vertical channel at the channels' crossing (`net1404` against a pin of `u_bank3` on M2, `slew_eco_net_819228` against VSS on M3), which the twelfth run's timing ECO left and neither its route fix nor the final ECO's reroute of their nets cleared; listed in `signoff/pending`.
 * **Timing ECO routing:** an ECO route that keeps the other nets' wires, run in the same session as the extraction and the timing repairs, starts in the millions of markers, and in a session of its own that neither extracts nor times, in the hundreds; which step spoils the kept wires was not isolated. The timing ECO still routes every net again, which moves the clock by up to 24.5 ps at some leaves; the final ECO keeps every wire and routes in a session of its own.
-* **Fourteenth run unfinished:** the rebuild by `make` had passed the timing ECO (110 minutes, every net routed again, one marker left) and the route fix (the marker kept) when this was written; its final ECO's first session put the port registers at -43.9 to +89.5 ps at the worst corner and could bring them only to +64.5 ps (59 over 47 ps, the merge's `eg_payload` group, where no stronger buffer is left), so this run will miss port skew by more than the thirteenth did; its second session, GDS and sign-off are still to run, and `make -f flow/flow.mk seg_top-gds` picks up from the last stage saved. Its global route did not repeat the tenth run's (1,045 overflowed edges against 1,048, setup -143.5 ps after repair against -126.5 ps); the only difference found in its inputs is the thread count (14 here, 8 in the tenth run), which was not tested further.
+* **Fifteenth run unfinished (the top on the current RTL):** placed at +5.6 ps, clock tree -68.9 ps after repair, global routing 1,037 overflowed edges and -141.6 ps after repair, detailed routing with no marker and +26.3 ps on its own extraction; the ECO stage, timing ECO, route fix, final ECO, GDS, sign-off, flat timing (now setup and hold at SS and hold at FF, failing on any negative slack), the top's scan shift on its final netlist and the other checks of `make signoff` are still to run, and `make -f flow/flow.mk seg_top-gds` picks up from the last stage saved. Until then the top is not signed off on the current RTL.
+* **Scheduler lint:** `make units` fails its lint step of `seg_sched` on this Verilator (5.046), which reports bits 58:55 and 0 of `buffer_head` in `seg_sched_expand` unused; the unit bench itself passes. It fails the same way on the RTL before the mends, and is listed here, not waived.
 * **Routing markers beside the banks:** every marker read in the fourteenth run (the routing stage's, the timing ECO's and the route fix's) is an M2 via pad 13 nm from the west edge of `u_bank1` or `u_bank3`, on the last M3 track of the crowded vertical channel, against a spacing of 18 nm; the thirteenth run's `net1404` lies at the same place. A routing blockage one track wide along the partitions' edges has not been tried.
 * **Top routing congestion:** global routing leaves about 1,050 overflowed edges at the west edge of `u_bank1` and `u_bank3`, where the read data from the join in the channels' crossing (`u_join_west`, 551 cells) turn east to the merge over the banks on M6; detailed routing clears them, but nets there take long detours (in the third ECO trial, the write data into `u_bank1` spans 109 um and drives 79 fF).
 * **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles and reads 4.26% VDD and 4.24% VSS on the ninth, tenth, eleventh and thirteenth runs, and again on the fourteenth run's ECO-stage database; this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`), which passes, stands in.
@@ -108,8 +112,9 @@ Other targets:
 | `make scan-sim`, `make -f flow/flow.mk <level>-scan_sim` | the scan shift simulation of every level's final netlist, or of one level's, with the partitions' final netlists linked in at the top (`tests/scan/run_scan_shift.sh`) |
 | `make -f flow/flow.mk <level>-gds` | clock tree, global and detailed routing, the ECO stage and the GDS of one level (the top builds both partitions first, and adds its timing ECO, route fix and final ECO after the ECO stage) |
 | `make handoff` | the hand-off views of every level in `build/handoff/<level>/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes |
-| `make floorplan-bad-inputs` | the floorplan check on spoiled copies of the bank's placed database (a macro past the core edge, a macro turned), each of which it must reject |
-| `make flat-timing` | every level's routed netlist and parasitics timed together, setup at SS and hold at FF in both modes, with clock insertion and skew per level |
+| `make floorplan-bad-inputs` | the floorplan check on spoiled copies of the bank's and the top's placed databases (a macro past the core edge, a macro turned, `u_edit` off the core's east edge, the east column's channel blockage removed), each of which it must reject |
+| `make flat-timing` | every level's routed netlist and parasitics timed together, setup and hold at SS and hold at FF in both modes, with clock insertion and skew per level; fails on any negative slack |
+| `make floorplan-check` | the floorplan and scan check of every level's placed database |
 | `make signoff` | every level from the committed files to GDS, the sign-off command at every level, and the project's own checks (hours, outside CI) |
 | `make xcheck`, `make slvt-share`, `make ir-total`, `make copy-latency` | the project's own checks of targets that sign-off does not measure |
 | `make -f flow/flow.mk <level>-clock_latency` | every register's clock latency on the clock-tree stage's estimate, on the global route's parasitics and extracted, and how far each estimate missed the extraction |
