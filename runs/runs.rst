@@ -364,10 +364,10 @@ Area is the core (die for the top) of the floorplan the run used.
    * - ``seg_top_route.rst``, fifteenth run, the mended RTL
      - seg_top
      - ``f0a6610``
-     - detailed routing (flow at ``bf27e01``), ECO stage running
-     - +26.3 (flow, detailed routing's extraction); +5.6 placed
-     - 0
-     - not read after routing
+     - ECO stage (flow at ``bf27e01``), timing ECO running
+     - -128.5 (flow, the ECO stage's extraction); -205.3 read back; +5.6 placed
+     - -12.9 (the ECO stage's extraction)
+     - -35.0 ps (flow, the ECO stage's extraction)
      - 1,037
      - 0
      - die 465.6 x 301.3
