@@ -364,12 +364,12 @@ Area is the core (die for the top) of the floorplan the run used.
    * - ``seg_top_route.rst``, fifteenth run, the mended RTL
      - seg_top
      - ``f0a6610``
-     - ECO stage (flow at ``bf27e01``), timing ECO running
-     - -128.5 (flow, the ECO stage's extraction); -205.3 read back; +5.6 placed
-     - -12.9 (the ECO stage's extraction)
-     - -35.0 ps (flow, the ECO stage's extraction)
+     - timing ECO (flow at ``bf27e01``), route fix running
+     - -131.5 (flow, the timing ECO's final extraction read back); -128.5 after the ECO stage; +5.6 placed
+     - -4.5 (the timing ECO's final extraction)
+     - -23.9 ps (flow, the timing ECO's final extraction)
      - 1,037
-     - 0
+     - 9
      - die 465.6 x 301.3
    * - ``signoff.rst``, both partitions rebuilt for the fifteenth top run
      - seg_bank and seg_edit
