@@ -364,12 +364,12 @@ Area is the core (die for the top) of the floorplan the run used.
    * - ``seg_top_route.rst``, fifteenth run, the mended RTL
      - seg_top
      - ``f0a6610``
-     - timing ECO (flow at ``bf27e01``), route fix running
-     - -131.5 (flow, the timing ECO's final extraction read back); -128.5 after the ECO stage; +5.6 placed
-     - -4.5 (the timing ECO's final extraction)
-     - -23.9 ps (flow, the timing ECO's final extraction)
+     - route fix (flow at ``bf27e01``, 5 rounds), final ECO running
+     - -131.5 (flow, the route fix's final extraction read back); -128.5 after the ECO stage; +5.6 placed
+     - -4.5 (the route fix's final extraction)
+     - -23.9 ps (flow, the route fix's final extraction)
      - 1,037
-     - 9
+     - 8
      - die 465.6 x 301.3
    * - ``signoff.rst``, both partitions rebuilt for the fifteenth top run
      - seg_bank and seg_edit

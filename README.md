@@ -11,7 +11,7 @@ The documents in `doc/` are the design specification, the interface (every port 
 
 ## Targets and results
 
-The RTL is at `f0a6610`, where the copy scheduler's link reads and STATUS.CORE_RESET were mended, and the testbench at `bf27e01`. Both partitions' netlists are unchanged by that commit, and their figures are from their rebuild and sign-off on it. The top on this RTL is the fifteenth run, built by `make` from the committed files, which has passed its timing ECO (9 routing markers left in the channels' crossing; setup -131.5 ps and hold -23.9 ps on the stage's final extraction, read back from its file) and was in its route fix when this was written, so it has no final database or sign-off yet (`runs/seg_top_route.rst`). The top's sign-off figures below are from the thirteenth run, on the RTL before the mends (`bca4117`), and stand as the best figures of the top's layout method until the fifteenth run is signed off; bench figures are from `bf27e01`, unless the row names another run.
+The RTL is at `f0a6610`, where the copy scheduler's link reads and STATUS.CORE_RESET were mended, and the testbench at `bf27e01`. Both partitions' netlists are unchanged by that commit, and their figures are from their rebuild and sign-off on it. The top on this RTL is the fifteenth run, built by `make` from the committed files, which has passed its timing ECO (9 routing markers left in the channels' crossing; setup -131.5 ps and hold -23.9 ps on the stage's final extraction, read back from its file) and was in its final ECO when this was written, so it has no final database or sign-off yet (`runs/seg_top_route.rst`). The top's sign-off figures below are from the thirteenth run, on the RTL before the mends (`bca4117`), and stand as the best figures of the top's layout method until the fifteenth run is signed off; bench figures are from `bf27e01`, unless the row names another run.
 The thirteenth and fourteenth runs' databases went with the machine before this one.
 Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty and ideal clocks, so it is not a sign-off figure; sign-off figures say so.
 
@@ -75,7 +75,7 @@ Open:
 * **Top timing and electrical, thirteenth run:** setup -61.1 ps at SS (218 endpoints, TNS -3.5 ns; the credit unit's clock gate enable from `u_sched/en_word[2]`, launched on a far leaf of the register tree), hold -1.3 ps at FF on two endpoints (`u_sched/u_context/hq_bytes[5]`, where the smallest delay cell would break setup), and 106 pins over the slew limit on the write buses through the channels' crossing (the worst 0.97 ns), routed on M2 and M3 through the vertical channel, where the strongest driver is not enough and a repeater at the midpoint would sit over a bank.
 * **Top routing, thirteenth run:** two metal spacing markers in the vertical channel at the channels' crossing (`net1404` against a pin of `u_bank3` on M2, `slew_eco_net_819228` against VSS on M3), which the twelfth run's timing ECO left and neither its route fix nor the final ECO's reroute of their nets cleared; listed in `signoff/pending`.
 * **Timing ECO routing:** an ECO route that keeps the other nets' wires, run in the same session as the extraction and the timing repairs, starts in the millions of markers, and in a session of its own that neither extracts nor times, in the hundreds; which step spoils the kept wires was not isolated. The timing ECO still routes every net again, which moves the clock by up to 24.5 ps at some leaves; the final ECO keeps every wire and routes in a session of its own.
-* **Fifteenth run unfinished (the top on the current RTL):** placed at +5.6 ps, clock tree -68.9 ps after repair, global routing 1,037 overflowed edges and -141.6 ps after repair, detailed routing with no marker and +26.3 ps on its own extraction, the ECO stage with no marker and -128.5 ps on its own extraction (its first path, from `rst_n` through the reset synchronizer's scan bypass, is blocked by case analysis when the database is timed afresh), -205.3 ps on the extraction read back; the timing ECO (250 minutes, run twice since its first run was stopped with its session) sized setup to -161.5 ps and ended at -131.5 ps setup (TNS -4.5 ns, the segmenter's clock gate enables the worst), -23.9 ps hold, 95 pins over the slew limit and 9 routing markers in the channels' crossing, against -65.6 ps, -21.1 ps and 1 marker in the fourteenth run. The route fix runs with 5 rounds in place of 30 (`DROUTE_END_ITER=5`), since its rounds took about 10 minutes each on markers that had not moved for six rounds; the final ECO, GDS, sign-off, flat timing, the top's scan shift on its final netlist and the other checks of `make signoff` are still to run, and `make -f flow/flow.mk seg_top-gds` picks up from the last stage saved. Until then the top is not signed off on the current RTL.
+* **Fifteenth run unfinished (the top on the current RTL):** placed at +5.6 ps, clock tree -68.9 ps after repair, global routing 1,037 overflowed edges and -141.6 ps after repair, detailed routing with no marker and +26.3 ps on its own extraction, the ECO stage with no marker and -128.5 ps on its own extraction (its first path, from `rst_n` through the reset synchronizer's scan bypass, is blocked by case analysis when the database is timed afresh), -205.3 ps on the extraction read back; the timing ECO (250 minutes, run twice since its first run was stopped with its session) sized setup to -161.5 ps and ended at -131.5 ps setup (TNS -4.5 ns, the segmenter's clock gate enables the worst), -23.9 ps hold, 95 pins over the slew limit and 9 routing markers in the channels' crossing, against -65.6 ps, -21.1 ps and 1 marker in the fourteenth run. The route fix ran with 5 rounds in place of 30 (`DROUTE_END_ITER=5`), since its rounds took about 10 minutes each on markers that had not moved for six rounds, and left 8 markers. The final ECO's first session found the port registers of clk spread from -99.2 to +96.3 ps about their mean (252 over 47 ps) and, after resizing four tree buffers, from -99.6 to +74.9 ps (275 over), against -33.8 to +47.1 ps (judged at SS) in the thirteenth run, so this run will miss port skew by far more. The final ECO's routing, GDS, sign-off, flat timing, the top's scan shift on its final netlist and the other checks of `make signoff` are still to run, and `make -f flow/flow.mk seg_top-gds` picks up from the last stage saved. Until then the top is not signed off on the current RTL.
 * **Scheduler lint:** `make units` fails its lint step of `seg_sched` on this Verilator (5.046), which reports bits 58:55 and 0 of `buffer_head` in `seg_sched_expand` unused; the unit bench itself passes. It fails the same way on the RTL before the mends, and is listed here, not waived.
 * **Routing markers beside the banks:** every marker read in the fourteenth run (the routing stage's, the timing ECO's and the route fix's) is an M2 via pad 13 nm from the west edge of `u_bank1` or `u_bank3`, on the last M3 track of the crowded vertical channel, against a spacing of 18 nm; the thirteenth run's `net1404` lies at the same place. A routing blockage one track wide along the partitions' edges has not been tried.
 * **Top routing congestion:** global routing leaves about 1,050 overflowed edges at the west edge of `u_bank1` and `u_bank3`, where the read data from the join in the channels' crossing (`u_join_west`, 551 cells) turn east to the merge over the banks on M6; detailed routing clears them, but nets there take long detours (in the third ECO trial, the write data into `u_bank1` spans 109 um and drives 79 fF).
