@@ -93,7 +93,7 @@ The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`)
 ## Test command
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs in about 11 to 20 minutes on 15 cores (15 minutes from a clean clone at commit `11560d6` beside the top's 14-thread timing ECO, 20 minutes from a clean clone at commit `53558ef` beside the top's 14-thread ECO stage, 15 minutes from a clean clone at commit `8ff4bf7` beside the top's 14-thread timing ECO, 11 minutes from a clean clone at commit `6ef3c69` on an idle machine, 13 minutes from a clean clone at commit `303ed8f` beside a 10-thread sign-off run, flat timing and the top's views, 11 minutes at commit `a30abf6` beside a 10-thread sign-off run, 15 minutes from a clean clone at commit `0c76e5d` with an 8-thread flow run and a partition's ECO sharing the machine, about 11 minutes at `4cc2ed3` with a 3-thread flow run beside it, 14 min 42 s at `459a1f9`, about 19 minutes at `f1e6125`; all nine steps passing each time):
+It runs in about 11 to 20 minutes on 15 cores (19 minutes from a clean clone at commit `c3174be` beside the top's 14-thread route fix and final ECO, 15 minutes from a clean clone at commit `11560d6` beside the top's 14-thread timing ECO, 20 minutes from a clean clone at commit `53558ef` beside the top's 14-thread ECO stage, 15 minutes from a clean clone at commit `8ff4bf7` beside the top's 14-thread timing ECO, 11 minutes from a clean clone at commit `6ef3c69` on an idle machine, 13 minutes from a clean clone at commit `303ed8f` beside a 10-thread sign-off run, flat timing and the top's views, 11 minutes at commit `a30abf6` beside a 10-thread sign-off run, 15 minutes from a clean clone at commit `0c76e5d` with an 8-thread flow run and a partition's ECO sharing the machine, about 11 minutes at `4cc2ed3` with a 3-thread flow run beside it, 14 min 42 s at `459a1f9`, about 19 minutes at `f1e6125`; all nine steps passing each time):
 
 * `signoff run signoff/<level>.toml --only lock,design,bench,mutants,coverage` for each level;
 * the flow of `seg_bank` through global placement with its floorplan and scan check (`flow/scripts/check_floorplan.tcl`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
