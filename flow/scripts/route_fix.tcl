@@ -18,8 +18,13 @@ foreach rule [[[ord::get_db_tech] findLayer V6] getTechLayerCutSpacingTableDefRu
 # Every net keeps its route, so the router's first three rounds have nothing
 # to route, and the later rounds rip up and reroute the nets at each marker.
 # The fill is taken out first and put back after, as the routing stage does.
+# Five rounds: the markers this stage meets lie where the timing ECO's last
+# rounds left them, and further rounds did not move them (fifteenth top run,
+# seg_top_route.rst: 9 markers kept through its first round at 12 minutes a
+# round); the final ECO's routing session reroutes the nets at any marker left.
+# DROUTE_END_ITER still overrides the bound for a trial run.
 remove_fillers
-set end_iteration [expr { [info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 30 }]
+set end_iteration [expr { [info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 5 }]
 detailed_route -output_drc $build/route_fix_drc.rpt -droute_end_iter $end_iteration -drc_report_iter_step 1 -verbose 1
 
 set fillers {}
