@@ -364,7 +364,7 @@ Area is the core (die for the top) of the floorplan the run used.
    * - ``seg_top_route.rst``, fifteenth run, the mended RTL
      - seg_top
      - ``f0a6610``
-     - route fix (flow at ``bf27e01``, 5 rounds), final ECO running
+     - route fix (flow at ``bf27e01``, 5 rounds), final ECO's first session; databases lost with the machine
      - -131.5 (flow, the route fix's final extraction read back); -128.5 after the ECO stage; +5.6 placed
      - -4.5 (the route fix's final extraction)
      - -23.9 ps (flow, the route fix's final extraction)
@@ -372,6 +372,26 @@ Area is the core (die for the top) of the floorplan the run used.
      - 8
      - die 465.6 x 301.3
    * - ``signoff.rst``, both partitions rebuilt for the fifteenth top run
+     - seg_bank and seg_edit
+     - ``bca4117`` (unchanged at ``f0a6610``)
+     - routed, ECO, GDS, SIGNOFF PASS
+     - +37.2 and +64.2 (sign-off)
+     - 0
+     - +4.9 and +6.7 ps (sign-off)
+     - 0
+     - 0
+     - cores 139.6 x 141.5 and 53.5 x 133.9
+   * - ``seg_top_route.rst``, sixteenth run, the fifteenth built again
+     - seg_top
+     - ``f0a6610``
+     - route fix (flow at ``701d6c0``), final ECO running
+     - -35.4 (flow, the route fix's final extraction read back); -122.5 after the ECO stage; +5.6 placed
+     - -0.64 (the route fix's final extraction)
+     - -13.9 ps (flow, the route fix's final extraction)
+     - 1,005
+     - 5
+     - die 465.6 x 301.3
+   * - ``signoff.rst``, both partitions rebuilt for the sixteenth top run
      - seg_bank and seg_edit
      - ``bca4117`` (unchanged at ``f0a6610``)
      - routed, ECO, GDS, SIGNOFF PASS

@@ -11,13 +11,12 @@ The documents in `doc/` are the design specification, the interface (every port 
 
 ## Targets and results
 
-The RTL is at `f0a6610`, where the copy scheduler's link reads and STATUS.CORE_RESET were mended, and the testbench at `bf27e01`. Both partitions' netlists are unchanged by that commit, and their figures are from their rebuild and sign-off on it. The top on this RTL is the fifteenth run, built by `make` from the committed files, which has passed its timing ECO (9 routing markers left in the channels' crossing; setup -131.5 ps and hold -23.9 ps on the stage's final extraction, read back from its file) and was in its final ECO when this was written, so it has no final database or sign-off yet (`runs/seg_top_route.rst`). The top's sign-off figures below are from the thirteenth run, on the RTL before the mends (`bca4117`), and stand as the best figures of the top's layout method until the fifteenth run is signed off; bench figures are from `bf27e01`, unless the row names another run.
-The thirteenth and fourteenth runs' databases went with the machine before this one.
+The RTL is at `f0a6610`, where the copy scheduler's link reads and STATUS.CORE_RESET were mended, and the testbench at `bf27e01`. Both partitions' netlists are unchanged by that commit, and their figures are from their rebuild and sign-off for the sixteenth top run. The top has no finished layout on this RTL: the sixteenth run, built by `make` from the committed files at `701d6c0`, which reached its final ECO when this was written, and the fifteenth run, which had reached its final ECO, lost its databases with its machine (`runs/seg_top_route.rst`). The last finished layout of the top is the thirteenth run, on the RTL at `bca4117`, before the mends, so the top's delivered netlist still has both faults; the top's sign-off figures below are from that run, and its databases went with an earlier machine. Bench figures are from `bf27e01`, unless the row names another run.
 Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty and ideal clocks, so it is not a sign-off figure; sign-off figures say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup WNS | 941.18 ps period (placement target: WNS no worse than about -47 ps) | seg_bank +87.6 ps, seg_edit +93.7 ps, seg_top +5.6 ps (fifteenth run; +26.3 ps on detailed routing's own extraction with no routing marker, then -128.5 ps after the ECO stage, -205.3 ps on the extraction read back by the timing ECO, -131.5 ps after it) | `runs/partitions_route.rst`, `runs/seg_top_route.rst` |
+| Core clock, placed setup WNS | 941.18 ps period (placement target: WNS no worse than about -47 ps) | seg_bank +87.6 ps, seg_edit +93.7 ps, seg_top +5.6 ps (sixteenth run, as in the fifteenth; +26.3 ps on detailed routing's own extraction with no routing marker, -122.5 ps after the ECO stage, -142.8 ps on the extraction read back by the timing ECO, -35.4 ps after it and after the route fix) | `runs/partitions_route.rst`, `runs/seg_top_route.rst` |
 | Core clock, sign-off | setup and hold met in both modes at every corner | seg_edit +64.2 ps setup, +6.7 ps hold (SIGNOFF PASS); seg_bank +37.2 ps setup, +4.9 ps hold (SIGNOFF PASS); both again on `bca4117`; seg_top thirteenth run: **-61.1 ps setup** at SS (218 endpoints, TNS -3.5 ns; -88.7 ps in the eleventh, -176.9 ps in the tenth), outputs met, **-1.3 ps hold** at FF (2 endpoints; met at SS and TT), 106 pins over the slew limit (155 in the eleventh), port skew met at SS and **49.2 ps at TT, 49.5 ps at FF** against 47.1 ps (63.7 ps in the eleventh), clock slew met; **2 routing markers**; DRC (in the 292 windows that the tool drew) and LVS clean; SIGNOFF FAIL on the routing markers in the whole run, OPEN for routing with its pending row (`--only routing`), not signed off | `runs/signoff.rst`, `runs/signoff.csv` |
 | Copy rate, sustained workload | at least 99% | 99.9% | `make bench`, run `workload` |
 | Ingress rate, sustained workload | at least 99% | 100.0% | `make bench`, run `workload` |
@@ -27,13 +26,13 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 | Copy issue to east edge | at most 7 cycles | 6 cycles | `make copy-latency`, and an RTL assertion in every run |
 | Cells, seg_bank (x4) | estimate 19,000 | 13,920 at synthesis (depth 3) | `runs/seg_bank_place.rst`, sign-off |
 | Cells, seg_edit | estimate 20,000 | 3,437 at synthesis | `runs/seg_edit_place.rst` |
-| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **54,254** at synthesis (`f0a6610`), 57,945 placed in the fifteenth run; the thirteenth run (`bca4117`, 54,368 at synthesis) had 77,460 routed with hold and repair buffers, which sign-off counted as 49,646 without buffers and ties | `runs/seg_top_route.rst` |
+| Cells, seg_top own | estimate 14,000, size ceiling 42,000 | **54,254** at synthesis (`f0a6610`), 57,945 placed in the sixteenth run; the thirteenth run (`bca4117`, 54,368 at synthesis) had 77,460 routed with hold and repair buffers, which sign-off counted as 49,646 without buffers and ties | `runs/seg_top_route.rst` |
 | Starting utilization | 53% in both partitions | seg_edit 52.0%, seg_bank **45.2%** (its port pins need a taller band to route, design review R-17) | floorplan check |
 | Die | rectangle, 1.2 to 1 | **465.588 x 301.320 um (1.55 to 1)**, 140,291.0 um2; routed with no marker left in the tenth and the eleventh run, 2 in the thirteenth (61 in the ninth, 1,899 in the eighth) | `runs/seg_top_route.rst` |
-| Plain channels | at most 12 um | 11.88 um between the banks and from the east banks to the east column; `u_edit` stands flush with the core's east edge, 71.8 um from `u_bank1` across the column's placement region (fifteenth run) | `make floorplan-check` |
+| Plain channels | at most 12 um | 11.88 um between the banks and from the east banks to the east column; `u_edit` stands flush with the core's east edge, 71.8 um from `u_bank1` across the column's placement region (sixteenth run) | `make floorplan-check` |
 | SLVT share | at most 32% | 4.6% of the routed top's cells (thirteenth run), 0.1% in the routed edit partition, 0.2% in the routed bank | `make slvt-share` |
-| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); seg_top by the project's own check (`make ir-top`, blocks fed along their pins) **1.21%** on the thirteenth run (1.22% on the eleventh), and 1.61% with a partition's own drop (`make ir-total`); sign-off's ir check, whose block model feeds each partition at its pins' midpoints (design review R-21), reads 4.26% VDD and 4.24% VSS | `runs/signoff.rst` |
-| Scan | 48 chains | 48 chains stitched by location. The shift simulation (`make scan-sim`, run by `make signoff`) runs on each level's final netlist, and at the top all 48 chains shift through the top's pins with the partitions' final netlists linked in. Both partitions' final netlists pass with 0 mismatches, and so do all 48 chains of the top's stitched netlist from its current flow run linked with them (2,078 cycles). The top's final netlist has not been simulated | `runs/scan.rst` |
+| Static IR drop | 3% per rail (2.5% top, 0.5% partition) | seg_edit 0.29% VDD, 0.43% VSS; seg_bank within 0.5% (sign-off); seg_top by the project's own check (`make ir-top`, blocks fed along their pins) **1.21%** on the thirteenth run (1.22% on the eleventh), and 1.61% with a partition's own drop (`make ir-total`); 1.49% (1.92% with a partition's own drop) on the sixteenth run's routed database before its ECO stages; sign-off's ir check, whose block model feeds each partition at its pins' midpoints (design review R-21), reads 4.26% VDD and 4.24% VSS on the thirteenth run and 4.24% and 4.23% on the sixteenth run's routed database | `runs/signoff.rst` |
+| Scan | 48 chains | 48 chains stitched by location. The shift simulation (`make scan-sim`, run by `make signoff`) runs on each level's final netlist, and at the top all 48 chains shift through the top's pins with the partitions' final netlists linked in. Both partitions' final netlists pass with 0 mismatches, and so do all 48 chains of the sixteenth run's stitched netlist linked with them (2,078 cycles). No final netlist of the top has been simulated, on this RTL or before it | `runs/scan.rst` |
 | Testbench | every run passes, under 40 s | 12 runs pass in 4.0 s of run time (`make bench` at `bf27e01`, both rates 99.9% or more); gate-level runs of the routed partitions pass in sign-off | `make bench` |
 | Coverage | 90% of lines and branches | 100% of lines at every level, branches 99.3% (top), 100% (bank), 100% (edit), sign-off's runs on `bca4117` | `signoff run ... --only coverage` |
 | Mutants (sign-off) | 26 of 30, and 14 of 20 in control | seg_top 29 of 30 and 20 of 20 (`bf27e01`); seg_bank 29 of 30 and 18 of 20; seg_edit 29 of 30 and 19 of 20 (partitions' sign-off on `f0a6610`) | `signoff run ... --only bench,mutants` |
@@ -42,7 +41,7 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 
 The design is not signed off as a whole. Both partitions pass sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`), again on the RTL at `bca4117`, which their designs include. The top's best layout is the thirteenth run: the tenth run's routed database (the committed flow from the clock tree to GDS) taken through the timing ECO and route fix of the twelfth run and a final ECO stage that resizes clock buffers, buffers early port registers and two slow clock pins, and adds delay cells, all chosen on the extraction that sign-off reads and routed with every other wire kept. Its whole sign-off run leaves size, ir, slack, clocks, electrical and record open, each under its row in `signoff/pending` (`runs/signoff.rst`): setup is -61.1 ps (-88.7 ps in the eleventh run), hold -1.3 ps at FF on two endpoints, port skew passes at SS and misses by about 2 ps at TT and FF, and clock slew passes. Two routing markers in the vertical channel, left since the twelfth run's timing ECO, failed its routing check, so the whole run's verdict is SIGNOFF FAIL; a pending row now lists them, and the routing check run again on its own with that row reads OPEN. DRC (in the 292 windows that the tool drew), LVS and the rtl check pass.
 
-RTL freeze: the RTL is frozen at `f0a6610`. Placed setup of the top is +5.6 ps in the fifteenth run. Outlines: `seg_bank` 141.804 x 143.640 um, `seg_edit` 55.620 x 136.080 um, die 465.588 x 301.320 um (140,291.0 um2). The die's width follows the top's synthesized cell area, so it stays fixed only while the RTL does.
+RTL freeze: the RTL is frozen at `f0a6610`. Placed setup of the top is +5.6 ps in the fifteenth and sixteenth runs. Outlines: `seg_bank` 141.804 x 143.640 um, `seg_edit` 55.620 x 136.080 um, die 465.588 x 301.320 um (140,291.0 um2). The die's width follows the top's synthesized cell area, so it stays fixed only while the RTL does.
 
 Closed:
 
@@ -60,7 +59,9 @@ Closed:
 * The top from its clock tree to GDS by `make` with the committed scripts (tenth run, about 2.5 hours on 8 to 14 threads): routing, DRC and LVS clean, the partitions' clock pins within 25 ps of their targets (45 ps late in the ninth run, before `114d20f`), and the ECO stage routing every net again to no marker in ten rounds.
 * The top's timing ECO (`flow/scripts/timing_eco.tcl`) and route fix (`flow/scripts/route_fix.tcl`), run on the tenth run's routed database (eleventh run, 75 and 31 minutes on 14 threads): hold cells on failing setup paths shrunk (166), setup paths sized (489 kept), slew drivers sized (120), delay cells at hold endpoints (501), every net routed again, and the 59 markers left cleared by the route fix; the extraction read back gave sign-off's setup and hold figures exactly on the tenth and eleventh runs.
 * The timing ECO of the twelfth run (every net size, long two-pin nets split) and a final ECO stage after the route fix (`flow/scripts/final_eco.tcl`, `flow/scripts/final_eco_route.tcl`; thirteenth run, 3 and 26 minutes on 12 threads): on the extraction, nine clock buffers resized toward the mean of the port registers, nine early port registers and two slow clock pins behind buffers of their own, 104 delay cells; then, in a session that does not extract, the cells added and only their 241 nets and the nets at the route fix's markers routed again, every other wire kept. Setup went from -71.9 ps to -61.1 ps and hold at FF from -19.7 ps to -1.3 ps at sign-off; port skew and clock slew pass at SS.
-* Both partitions rebuilt from the committed files for the fifteenth top run and signed off with the same figures as before (SIGNOFF PASS, `runs/signoff.rst`).
+* Both partitions rebuilt from the committed files for the sixteenth top run and signed off with the same timing and cell counts as before (SIGNOFF PASS, `runs/signoff.rst`); their final netlists pass the scan shift simulation.
+* The route fix bounds its detailed routing to five rounds in the committed stage (`701d6c0`), since the markers that it meets had not moved in the timing ECO's last rounds.
+* Every ECO that the current layout needs is a stage of the committed flow; no ECO script or metal-change patch is kept outside it.
 * The final ECO judges the port registers at SS, TT and FF against each corner's mean (`8ff4bf7`), since sign-off judges every corner and the thirteenth run, balanced at SS alone, missed at TT and FF; its first session was tried on the fourteenth run's ECO-stage database and runs in under five minutes.
 * Hand-off views of every level (`make handoff`: GDS, LEF, Liberty at SS, TT and FF written one corner per session, netlist, SPEF and the SDC of both modes, in `build/handoff/`), written for the partitions and the thirteenth top run on the machine before this one; they were not written again this time.
 * Every register's clock latency on the clock-tree stage's estimate, on the global route and extracted (`make -f flow/flow.mk seg_top-clock_latency`, `runs/seg_top_route.rst`).
@@ -75,11 +76,11 @@ Open:
 * **Top timing and electrical, thirteenth run:** setup -61.1 ps at SS (218 endpoints, TNS -3.5 ns; the credit unit's clock gate enable from `u_sched/en_word[2]`, launched on a far leaf of the register tree), hold -1.3 ps at FF on two endpoints (`u_sched/u_context/hq_bytes[5]`, where the smallest delay cell would break setup), and 106 pins over the slew limit on the write buses through the channels' crossing (the worst 0.97 ns), routed on M2 and M3 through the vertical channel, where the strongest driver is not enough and a repeater at the midpoint would sit over a bank.
 * **Top routing, thirteenth run:** two metal spacing markers in the vertical channel at the channels' crossing (`net1404` against a pin of `u_bank3` on M2, `slew_eco_net_819228` against VSS on M3), which the twelfth run's timing ECO left and neither its route fix nor the final ECO's reroute of their nets cleared; listed in `signoff/pending`.
 * **Timing ECO routing:** an ECO route that keeps the other nets' wires, run in the same session as the extraction and the timing repairs, starts in the millions of markers, and in a session of its own that neither extracts nor times, in the hundreds; which step spoils the kept wires was not isolated. The timing ECO still routes every net again, which moves the clock by up to 24.5 ps at some leaves; the final ECO keeps every wire and routes in a session of its own.
-* **Fifteenth run unfinished (the top on the current RTL):** placed at +5.6 ps, clock tree -68.9 ps after repair, global routing 1,037 overflowed edges and -141.6 ps after repair, detailed routing with no marker and +26.3 ps on its own extraction, the ECO stage with no marker and -128.5 ps on its own extraction (its first path, from `rst_n` through the reset synchronizer's scan bypass, is blocked by case analysis when the database is timed afresh), -205.3 ps on the extraction read back; the timing ECO (250 minutes, run twice since its first run was stopped with its session) sized setup to -161.5 ps and ended at -131.5 ps setup (TNS -4.5 ns, the segmenter's clock gate enables the worst), -23.9 ps hold, 95 pins over the slew limit and 9 routing markers in the channels' crossing, against -65.6 ps, -21.1 ps and 1 marker in the fourteenth run. The route fix ran with 5 rounds in place of 30 (`DROUTE_END_ITER=5`), since its rounds took about 10 minutes each on markers that had not moved for six rounds, and left 8 markers. The final ECO's first session found the port registers of clk spread from -99.2 to +96.3 ps about their mean (252 over 47 ps) and, after resizing four tree buffers, from -99.6 to +74.9 ps (275 over), against -33.8 to +47.1 ps (judged at SS) in the thirteenth run, so this run will miss port skew by far more. The final ECO's routing, GDS, sign-off, flat timing, the top's scan shift on its final netlist and the other checks of `make signoff` are still to run, and `make -f flow/flow.mk seg_top-gds` picks up from the last stage saved. Until then the top is not signed off on the current RTL.
+* **The top on the current RTL has no finished layout (sixteenth run):** placed at +5.6 ps, clock tree -68.9 ps after repair, global routing 1,005 overflowed edges and -127.5 ps after repair, detailed routing with no marker and +26.3 ps on its own extraction, the ECO stage at -122.5 ps setup and -2.2 ps hold on its own extraction with one marker (its first path, from `rst_n` through the reset synchronizer's scan bypass, is blocked by case analysis when the database is timed afresh), -142.8 ps on the extraction read back. The timing ECO ended at -35.4 ps setup (TNS -0.64 ns), -13.9 ps hold, 101 pins over the slew limit and 5 routing markers in the channels' crossing; the route fix's five rounds left the same 5 markers. The final ECO's first session found the port registers of clk spread from -84.3 to +93.8 ps about their mean (181 over 47 ps) and, after resizing four tree buffers, from -84.7 to +72.9 ps (181 over), so port skew will miss by far more than in the thirteenth run (49.5 ps). Not run on any layout of the current RTL when this was written: the final ECO's routing, the GDS, the top's sign-off, `make flat-timing` (setup and hold at SS, hold at FF), the scan shift of the top's final netlist, `make slvt-share`, `make ir-top` and `make ir-total` on a final layout, and the top's hand-off views; each check is a row in `signoff/pending`. `make -f flow/flow.mk seg_top-gds` picks up from the last stage saved. Until this run is signed off, the top is not signed off on the current RTL.
 * **Scheduler lint:** `make units` fails its lint step of `seg_sched` on this Verilator (5.046), which reports bits 58:55 and 0 of `buffer_head` in `seg_sched_expand` unused; the unit bench itself passes. It fails the same way on the RTL before the mends, and is listed here, not waived.
 * **Routing markers beside the banks:** every marker read in the fourteenth run (the routing stage's, the timing ECO's and the route fix's) is an M2 via pad 13 nm from the west edge of `u_bank1` or `u_bank3`, on the last M3 track of the crowded vertical channel, against a spacing of 18 nm; the thirteenth run's `net1404` lies at the same place. A routing blockage one track wide along the partitions' edges has not been tried.
 * **Top routing congestion:** global routing leaves about 1,050 overflowed edges at the west edge of `u_bank1` and `u_bank3`, where the read data from the join in the channels' crossing (`u_join_west`, 551 cells) turn east to the merge over the banks on M6; detailed routing clears them, but nets there take long detours (in the third ECO trial, the write data into `u_bank1` spans 109 um and drives 79 fF).
-* **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles and reads 4.26% VDD and 4.24% VSS on the ninth, tenth, eleventh and thirteenth runs, and again on the fourteenth run's ECO-stage database; this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`), which passes, stands in.
+* **Top static IR (R-21):** sign-off's ir check feeds a hardened block at the midpoints of its supply pin rectangles and reads 4.26% VDD and 4.24% VSS on the ninth, tenth, eleventh and thirteenth runs, again on the fourteenth run's ECO-stage database, and at 4.24% VDD and 4.23% VSS on the sixteenth run's routed database; this is listed in `signoff/pending` as a limitation of the tool, and the project's own check (`make ir-top`), which passes, stands in.
 * **Top size:** 54,368 cells at synthesis against an estimate of 14,000 and a ceiling of 42,000; the scheduler alone is about 30,000.
 * **Bank outline and die:** the bank starts at 45.2% against 53%, and the die is 465.6 x 301.3 um (1.55 to 1) against 1.2 to 1 (R-17, R-18).
 * **Mutant survivors:** at the top, the sequence register file's read enable stuck high survives; every use of the data it reads is qualified by a valid bit, so it changes no port. In the bank, three mutants of the read-hazard flag (`address_hit` and `rd_hazard`) survive the top-level testbench, since the top never reads a cell that still waits in a write buffer; the bank's unit bench (`make units`) fails all three. In the edit partition, inverting bit 7 of the copy-list address after initialization moves every lookup and table access to the same other row, and a table-B write that also raises table A's write decode finds table A's enable low, since a copy-list access never meets a lookup; neither can change a port.
@@ -93,7 +94,7 @@ The flow also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`)
 ## Test command
 
 The test command is `make ci`, which `.ci/run` calls after checking the tools.
-It runs in about 11 to 20 minutes on 15 cores (19 minutes from a clean clone at commit `c3174be` beside the top's 14-thread route fix and final ECO, 15 minutes from a clean clone at commit `11560d6` beside the top's 14-thread timing ECO, 20 minutes from a clean clone at commit `53558ef` beside the top's 14-thread ECO stage, 15 minutes from a clean clone at commit `8ff4bf7` beside the top's 14-thread timing ECO, 11 minutes from a clean clone at commit `6ef3c69` on an idle machine, 13 minutes from a clean clone at commit `303ed8f` beside a 10-thread sign-off run, flat timing and the top's views, 11 minutes at commit `a30abf6` beside a 10-thread sign-off run, 15 minutes from a clean clone at commit `0c76e5d` with an 8-thread flow run and a partition's ECO sharing the machine, about 11 minutes at `4cc2ed3` with a 3-thread flow run beside it, 14 min 42 s at `459a1f9`, about 19 minutes at `f1e6125`; all nine steps passing each time):
+It runs in about 11 to 20 minutes on 15 cores, all nine steps passing (12 minutes from a clean clone at `fd91097` beside the top's 14-thread ECO stage, 19 minutes at `c3174be` beside the top's 14-thread route fix).
 
 * `signoff run signoff/<level>.toml --only lock,design,bench,mutants,coverage` for each level;
 * the flow of `seg_bank` through global placement with its floorplan and scan check (`flow/scripts/check_floorplan.tcl`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
