@@ -384,3 +384,35 @@ Sixth run: the thirteenth top run
 
 Sign-off's own run of the same layout (``runs/signoff.rst``) read the same worst setup path (-61.1 ps at SS), and -1.3 ps of hold at FF on two endpoints inside the top (``u_sched/u_context/hq_bytes[5]``); its timing reads the edit partition through its Liberty view and does not list the copy-list response paths among its hold misses; this run did not compare the two figures path by path.
 The top's own registers lie between 647.4 and 940.1 ps at SS (292.7 ps) and 400.1 to 618.0 ps at FF; the final ECO's stronger buffers moved the late groups, not the ends of the spread.
+
+Seventh run: the sixteenth top run
+----------------------------------
+
+``make flat-timing`` on the sixteenth top run (RTL at ``f0a6610``, routed through its final ECO, ``runs/seg_top_route.rst``), with both partitions from their rebuild for that run.
+This is the first run of the script that also times hold at SS, and it fails at both corners::
+
+  flat func   SS setup WNS    -77.0 ps TNS     -740.4 ps failing endpoints 75
+  flat func   SS hold  WNS     -5.6 ps TNS      -23.6 ps failing endpoints 8
+  flat func   FF hold  WNS    -12.1 ps TNS     -177.3 ps failing endpoints 47
+  flat shift  SS setup WNS   5082.5 ps TNS        0.0 ps failing endpoints 0
+  flat shift  SS hold  WNS     -5.6 ps TNS      -23.6 ps failing endpoints 8
+  flat shift  FF hold  WNS     -8.0 ps TNS       -8.1 ps failing endpoints 2
+  flat-timing: FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Worst path
+   * - func, SS, setup
+     - ``u_segmenter/wr_data[149]`` to ``u_bank3/write_payload[149]`` inside the bank (-77.0 ps), the write data across the channels' crossing
+   * - func and shift, SS, hold
+     - ``u_bank1/rsp_data[37]`` inside the bank to ``u_merge/eg_payload[37]`` (-5.6 ps)
+   * - func, FF, hold
+     - ``u_segmenter/wr_data[326]`` to ``u_bank2/write_payload[326]`` inside the bank (-12.1 ps)
+   * - shift, FF, hold
+     - ``u_sched/u_context/wait_on[10][5]`` to ``u_sched/u_context/credit[5][5]`` (-8.0 ps)
+
+The flow's own final extraction, which times the partitions through their views, reads -35.4 ps setup and -8.0 ps hold on the same layout; the paths that fail only here cross into a bank, whose registers flat timing sees at their own clock latency.
+The top's own registers lie between 624.1 and 906.7 ps at SS (282.5 ps) and 393.5 to 586.6 ps at FF; the banks' registers lie between 650.2 and 800.2 ps at SS.
+Sign-off's run of this layout had not ended when this was written, so the two have not been compared.

@@ -384,12 +384,12 @@ Area is the core (die for the top) of the floorplan the run used.
    * - ``seg_top_route.rst``, sixteenth run, the fifteenth built again
      - seg_top
      - ``f0a6610``
-     - route fix (flow at ``701d6c0``), final ECO running
-     - -35.4 (flow, the route fix's final extraction read back); -122.5 after the ECO stage; +5.6 placed
-     - -0.64 (the route fix's final extraction)
-     - -13.9 ps (flow, the route fix's final extraction)
+     - final ECO and GDS (flow at ``701d6c0``); sign-off not ended
+     - -35.4 (flow, final extraction); -77.0 flat timing; -122.5 after the ECO stage; +5.6 placed
+     - -0.61 (flow, final extraction)
+     - -8.0 ps (flow, final extraction); -12.1 ps at FF in flat timing
      - 1,005
-     - 5
+     - 3
      - die 465.6 x 301.3
    * - ``signoff.rst``, both partitions rebuilt for the sixteenth top run
      - seg_bank and seg_edit

@@ -169,12 +169,22 @@ The runs were made one, then two at a time, beside the top's flow on 14 threads.
 
 ``make scan-sim`` passes ``seg_bank`` (41 s) and ``seg_edit`` (10 s) and fails at the top with ``build/seg_top/final.v is missing``, as it should until the top's flow has finished.
 
+The top's final netlist
+-----------------------
+
+The sixteenth top run (RTL at ``f0a6610``) is the first whose final netlist has been shifted: ``make -f flow/flow.mk seg_top-scan_sim`` with both partitions' final netlists from their rebuild for that run linked in, after the final ECO's routing.
+All 48 chains pass with 0 mismatches in 2,078 cycles (284 seconds, beside the top's sign-off)::
+
+  scan shift seg_top: PASS, 0 of 48 chains failed
+
+The same run's stitched netlist had passed before its clock tree was built (2,078 cycles, 300 seconds), and so had both partitions' final netlists on their own (8 of 8 chains each).
+
 Open points
 -----------
 
 The scan path has no hold margin yet. SI pins connect straight to the previous flop's QN, and a top chain carries up to 4.4 mm of wire, so clock-tree synthesis and hold repair must run on ``scan_stitch.odb``.
 The shift simulation has no timing beyond the fixed delays above, so it shows connectivity and order, not shift timing at 100 MHz.
-The top's final netlist, with the buffers and delay cells of its clock tree, ECO, timing ECO and final ECO on the scan paths, has not been simulated yet.
+The top's final netlist, with the buffers and delay cells of its clock tree, ECO, timing ECO and final ECO on the scan paths, passes on the sixteenth run (below), in the same simulation without timing.
 
 The ``axi_clk`` chain is 96 flops long against 1,451 for the ``clk`` chains, which is what keeping the clocks apart costs.
 Joining them would need a lockup latch and shorten the longest chain by about 12%.
