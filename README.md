@@ -68,7 +68,7 @@ Closed:
 * Both partitions, rebuilt from the committed files and signed off on `bca4117`: the edit partition at setup +64.2 ps, hold +6.7 ps, 24.85 mW; the bank at setup +37.2 ps, hold +4.9 ps, 38.68 mW.
 * The top's netlist against its RTL: sign-off's rtl check pairs every register and finds no difference on the ninth, tenth, eleventh and thirteenth runs (64 of 36,437 compare points rest on 20,000 random cycles, not on a proof).
 * The top's grid: no V6 spacing error in the via arrays any more (3,830 on the seventh run), and the project's own IR check passes (1.21% at the top, 1.61% with a partition's own drop, thirteenth run).
-* The project's own checks: copy latency (6 cycles), SLVT share (4.6% at the top), four-state simulation after reset, the floorplan and scan check, flat timing across the hierarchy (`make flat-timing`, `runs/flat_timing.rst`), and the top's static IR drop with the partitions fed along their supply pins (`make ir-top`, `make ir-total`, `make ir-top-bad-input`).
+* The project's own checks that pass on the sixteenth run: copy latency (6 cycles), SLVT share (4.3% at the top), four-state simulation after reset, the floorplan and scan check, and the scan shift of every level's final netlist. Flat timing across the hierarchy (`make flat-timing`, `runs/flat_timing.rst`) runs and fails on that run, and the top's static IR drop with the partitions fed along their supply pins (`make ir-top`, `make ir-total`, `make ir-top-bad-input`) passed on the thirteenth run and on the sixteenth run's routed database; both are open below.
 
 Open:
 
