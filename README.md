@@ -39,7 +39,7 @@ Placement timing is setup at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 
 ## What is closed and what is open
 
-The design is not signed off as a whole. Both partitions pass sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`), again on the RTL at `bca4117`, which their designs include. The top's best layout is the thirteenth run: the tenth run's routed database (the committed flow from the clock tree to GDS) taken through the timing ECO and route fix of the twelfth run and a final ECO stage that resizes clock buffers, buffers early port registers and two slow clock pins, and adds delay cells, all chosen on the extraction that sign-off reads and routed with every other wire kept. Its whole sign-off run leaves size, ir, slack, clocks, electrical and record open, each under its row in `signoff/pending` (`runs/signoff.rst`): setup is -61.1 ps (-88.7 ps in the eleventh run), hold -1.3 ps at FF on two endpoints, port skew passes at SS and misses by about 2 ps at TT and FF, and clock slew passes. Two routing markers in the vertical channel, left since the twelfth run's timing ECO, failed its routing check, so the whole run's verdict is SIGNOFF FAIL; a pending row now lists them, and the routing check run again on its own with that row reads OPEN. DRC (in the 292 windows that the tool drew), LVS and the rtl check pass.
+The design is not signed off as a whole. Both partitions pass sign-off (SIGNOFF PASS, their figures in `runs/signoff.csv`), again on the RTL at `bca4117`, which their designs include. The top's last layout with a finished sign-off is the thirteenth run (RTL at `bca4117`): the tenth run's routed database (the committed flow from the clock tree to GDS) taken through the timing ECO and route fix of the twelfth run and a final ECO stage that resizes clock buffers, buffers early port registers and two slow clock pins, and adds delay cells, all chosen on the extraction that sign-off reads and routed with every other wire kept. Its whole sign-off run leaves size, ir, slack, clocks, electrical and record open, each under its row in `signoff/pending` (`runs/signoff.rst`): setup is -61.1 ps (-88.7 ps in the eleventh run), hold -1.3 ps at FF on two endpoints, port skew passes at SS and misses by about 2 ps at TT and FF, and clock slew passes. Two routing markers in the vertical channel, left since the twelfth run's timing ECO, failed its routing check, so the whole run's verdict is SIGNOFF FAIL; a pending row now lists them, and the routing check run again on its own with that row reads OPEN. DRC (in the 292 windows that the tool drew), LVS and the rtl check pass.
 
 RTL freeze: the RTL is frozen at `f0a6610`. Placed setup of the top is +5.6 ps in the fifteenth and sixteenth runs. Outlines: `seg_bank` 141.804 x 143.640 um, `seg_edit` 55.620 x 136.080 um, die 465.588 x 301.320 um (140,291.0 um2). The die's width follows the top's synthesized cell area, so it stays fixed only while the RTL does.
 
