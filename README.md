@@ -76,7 +76,7 @@ Open:
 * **Top timing and electrical, thirteenth run:** setup -61.1 ps at SS (218 endpoints, TNS -3.5 ns; the credit unit's clock gate enable from `u_sched/en_word[2]`, launched on a far leaf of the register tree), hold -1.3 ps at FF on two endpoints (`u_sched/u_context/hq_bytes[5]`, where the smallest delay cell would break setup), and 106 pins over the slew limit on the write buses through the channels' crossing (the worst 0.97 ns), routed on M2 and M3 through the vertical channel, where the strongest driver is not enough and a repeater at the midpoint would sit over a bank.
 * **Top routing, thirteenth run:** two metal spacing markers in the vertical channel at the channels' crossing (`net1404` against a pin of `u_bank3` on M2, `slew_eco_net_819228` against VSS on M3), which the twelfth run's timing ECO left and neither its route fix nor the final ECO's reroute of their nets cleared; listed in `signoff/pending`.
 * **Timing ECO routing:** an ECO route that keeps the other nets' wires, run in the same session as the extraction and the timing repairs, starts in the millions of markers, and in a session of its own that neither extracts nor times, in the hundreds; which step spoils the kept wires was not isolated. The timing ECO still routes every net again, which moves the clock by up to 24.5 ps at some leaves; the final ECO keeps every wire and routes in a session of its own.
-* **The top on the current RTL is routed but not signed off (sixteenth run):** placed at +5.6 ps, clock tree -68.9 ps after repair, global routing 1,005 overflowed edges and -127.5 ps after repair, detailed routing with no marker and +26.3 ps on its own extraction, the ECO stage at -122.5 ps setup and -2.2 ps hold on its own extraction with one marker (its first path, from `rst_n` through the reset synchronizer's scan bypass, is blocked by case analysis when the database is timed afresh), -142.8 ps on the extraction read back. The timing ECO ended at -35.4 ps setup (TNS -0.64 ns), -13.9 ps hold, 101 pins over the slew limit and 5 routing markers in the channels' crossing, which the route fix's five rounds kept. The final ECO left the port registers of clk from -84.7 to +72.9 ps about their mean (181 over 47 ps), so port skew will miss by far more than in the thirteenth run (49.5 ps); it added 82 delay cells and clock-pin buffers, routed 174 nets again and left 3 markers, all on `rsp_data[1338]` at the channels' crossing (two shorts with VDD on M3 at x 190.53 um, one M2 spacing marker at the west edge of `u_bank3`), with setup -35.4 ps (TNS -0.61 ns) and hold -8.0 ps on its final extraction. Flat timing on this layout (`make flat-timing`) fails: func setup -77.0 ps at SS (75 endpoints), hold -5.6 ps at SS (8 endpoints, in both modes), and hold -12.1 ps at FF in func (47 endpoints, the worst `u_segmenter/wr_data[326]` into `u_bank2`) and -8.0 ps in shift (2); the top's clock reaches its own registers between 624.1 and 906.7 ps at SS. The scan shift of the top's final netlist passes all 48 chains. Of the top's sign-off, the checks that had ended when this was written read setup -35.4 ps at SS (57 endpoints), outputs -9.7 ps, hold -8.0 ps at FF (7 endpoints), port skew 82.4 ps at SS and 53.4 ps at TT against 47.1 ps, 107 pins over the slew limit and 3 final ECO delay cells over the capacitance limit, and an LVS short of `rsp_data[1338]` to VDD (a routing marker, listed in `signoff/pending`); the rtl, equiv, bench, gatesim, crossings, grid, power, corners and sdc checks pass. The SLVT share is 4.3% and the floorplan check, copy latency and four-state check pass; the top's sign-off, `make ir-top` and `make ir-total` on the final layout, and the top's hand-off views had not ended when this was written; each stands as a row in `signoff/pending`.
+* **The top on the current RTL is routed but not signed off (sixteenth run):** placed at +5.6 ps, clock tree -68.9 ps after repair, global routing 1,005 overflowed edges and -127.5 ps after repair, detailed routing with no marker and +26.3 ps on its own extraction, the ECO stage at -122.5 ps setup and -2.2 ps hold on its own extraction with one marker (its first path, from `rst_n` through the reset synchronizer's scan bypass, is blocked by case analysis when the database is timed afresh), -142.8 ps on the extraction read back. The timing ECO ended at -35.4 ps setup (TNS -0.64 ns), -13.9 ps hold, 101 pins over the slew limit and 5 routing markers in the channels' crossing, which the route fix's five rounds kept. The final ECO left the port registers of clk from -84.7 to +72.9 ps about their mean (181 over 47 ps), so port skew will miss by far more than in the thirteenth run (49.5 ps); it added 82 delay cells and clock-pin buffers, routed 174 nets again and left 3 markers, all on `rsp_data[1338]` at the channels' crossing (two shorts with VDD on M3 at x 190.53 um, one M2 spacing marker at the west edge of `u_bank3`), with setup -35.4 ps (TNS -0.61 ns) and hold -8.0 ps on its final extraction. Flat timing on this layout (`make flat-timing`) fails: func setup -77.0 ps at SS (75 endpoints), hold -5.6 ps at SS (8 endpoints, in both modes), and hold -12.1 ps at FF in func (47 endpoints, the worst `u_segmenter/wr_data[326]` into `u_bank2`) and -8.0 ps in shift (2); the top's clock reaches its own registers between 624.1 and 906.7 ps at SS. The scan shift of the top's final netlist passes all 48 chains. Of the top's sign-off, the checks that had ended when this was written read setup -35.4 ps at SS (57 endpoints), outputs -9.7 ps, hold -8.0 ps at FF (7 endpoints), port skew 82.4 ps at SS and 53.4 ps at TT against 47.1 ps, 107 pins over the slew limit and 3 final ECO delay cells over the capacitance limit, and an LVS short of `rsp_data[1338]` to VDD (a routing marker, listed in `signoff/pending`); the equiv, bench, gatesim, crossings, grid, power, corners and sdc checks pass. The SLVT share is 4.3% and the floorplan check, copy latency and four-state check pass; the top's sign-off, `make ir-top` and `make ir-total` on the final layout, and the top's hand-off views had not ended when this was written; each stands as a row in `signoff/pending`.
 * **Scheduler lint:** `make units` fails its lint step of `seg_sched` on this Verilator (5.046), which reports bits 58:55 and 0 of `buffer_head` in `seg_sched_expand` unused; the unit bench itself passes. It fails the same way on the RTL before the mends, and is listed here, not waived.
 * **Routing markers beside the banks:** every marker read in the fourteenth run (the routing stage's, the timing ECO's and the route fix's) is an M2 via pad 13 nm from the west edge of `u_bank1` or `u_bank3`, on the last M3 track of the crowded vertical channel, against a spacing of 18 nm; the thirteenth run's `net1404` lies at the same place. A routing blockage one track wide along the partitions' edges has not been tried.
 * **Top routing congestion:** global routing leaves about 1,050 overflowed edges at the west edge of `u_bank1` and `u_bank3`, where the read data from the join in the channels' crossing (`u_join_west`, 551 cells) turn east to the merge over the banks on M6; detailed routing clears them, but nets there take long detours (in the third ECO trial, the write data into `u_bank1` spans 109 um and drives 79 fF).
